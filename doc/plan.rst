@@ -1,0 +1,292 @@
+Bomu-BCU plan
+=============
+
+Bomu-BCU is the ModDown and basis-conversion unit of a BFV accelerator. It
+takes the residues of each coefficient in a source base of k moduli plus one
+redundant modulus, converts them exactly into n_t target moduli by
+Shenoy-Kumaresan correction, and scales the result by the inverse of the
+source product. One unit is eight identical hardened tiles (``bcu_tile``,
+instances ``u_tile0`` to ``u_tile7``) and a top level (``bcu_top``), built in
+ASAP7 for 1.0 GHz at the slow corner. What is seen at the ports and registers
+is specified in the interface document; this document gives the arithmetic,
+the units, the memories, clocking, floorplan, power and scan.
+
+Arithmetic
+----------
+
+For a coefficient x with residues x_i (i < k) and x_r, let P_i = P / p_i.
+
+============== ============================================================ ====================
+Step           Value                                                        Unit
+============== ============================================================ ====================
+input          y_i = (x_i * v_i) mod p_i, v_i = P_i^-1 mod p_i              input stage, reducer
+redundant      alpha = (sum_i y_i * w_i + x_r * (m_r - u)) mod m_r          redundant pass,
+               with u = P^-1 mod m_r and w_i = (P_i mod m_r) * u mod m_r   reducer
+target         r_j = (init_j + sum_i y_i * W[i][j] + alpha * (q_j - 1))     MAC lanes, reducer
+               mod q_j, with W[i][j] = P_i * P^-1 mod q_j
+output         r_j in [0, q_j)                                              correction and output
+============== ============================================================ ====================
+
+Because x = sum_i y_i P_i - alpha P exactly, with 0 <= alpha < k, the target
+sum is congruent to x * P^-1 modulo q_j. The alpha column,
+W[k][j] = -P * P^-1 mod q_j = q_j - 1, is formed from q_j and not stored.
+init_j is 0 in the base revision. A product is at most 56 bits and a target
+sum at most 9 * 2^56 + 2^28 < 2^60, so a 64-bit accumulator never overflows.
+
+At k = 1, P = p_0, so v_0 = 1 and alpha = 0 exactly. The input stage then
+writes x_0 unchanged and writes alpha as zero, and neither uses the reducer.
+
+Reduction
+~~~~~~~~~
+
+Every modulus m lies in (2^27, 2^28). Its Barrett factor is
+mu = floor(2^60 / m), a 33-bit number stored as two words. For any a < 2^60:
+
+- a1 = floor(a / 2^27), a 33-bit number;
+- qhat = floor(a1 * mu / 2^33);
+- r = a - qhat * m, which lies in [0, 3m), so only its low 30 bits are formed;
+- the result is r, r - m or r - 2m, whichever lies in [0, m).
+
+The reducer applies both final corrections to every result, so every value
+that enters a multiplier, a buffer or the output is canonical.
+
+Constants
+~~~~~~~~~
+
+The constants are computed off-chip and written into the two constant banks
+of every tile over the register port (the same image goes to all tiles).
+
+================= ======================== ========================
+Word              Lane 0 bank (BANK0)      Lane 1 bank (BANK1)
+================= ======================== ========================
+0 .. 143          W[i][j], i even:         W[i][j], i odd:
+                  word 36 (i / 2) + j      word 36 ((i - 1) / 2) + j
+144 .. 179        init_j, word 144 + j     q_j, word 144 + j
+180 .. 187        p_i, word 180 + i        mu(q_j): low word 180 + 2j,
+188 .. 195        v_i, word 188 + i        high word 181 + 2j,
+196 .. 203        w_i, word 196 + i        words 180 .. 251
+204 .. 219        mu(p_i): low word
+                  204 + 2i, high 205 + 2i
+220               m_r
+221, 222          mu(m_r) low, high
+223               m_r - u
+224 .. 255        unused                   252 .. 255 unused
+================= ======================== ========================
+
+A high word holds bit 32 of its factor in bit 0. At k = 8 and n_t = 36 lane 0
+uses 224 words and lane 1 uses 252. The words init_j are the spare words of
+the late change; the base revision never reads them.
+
+Units
+-----
+
+Top level
+~~~~~~~~~
+
+- register port and its crossing into ``clk`` (west block)
+- operation sequencer: OPERATION, BLOCKS, CONTROL, STATUS, ERROR, the input
+  and output beat counters that end an operation (west block)
+- broadcast path: bank and configuration writes, the start command and the
+  core reset, delivered to all tiles with the same register depth, so the
+  tiles run in lockstep
+- input slices (north band): per tile a register under its 32 ``sp_data``
+  pins and a small FIFO; ``sp_valid`` is registered at its pin and fanned out
+  through one more register stage, ``sp_data`` is delayed to match, and
+  ``sp_ready`` is a flop that promises room for every beat that can still
+  arrive over the round trip
+- output slices (south band): per tile a FIFO whose head register drives its
+  32 ``ntt_data`` pins. ``ntt_ready`` reaches all eight head registers in the
+  cycle in which it is sampled, through a buffered trunk with no register.
+  ``ntt_valid`` is a flop computed from the slices' common occupancy. Only
+  the stall to the tiles is registered, and the FIFO depth covers its round
+  trip.
+
+Tile
+~~~~
+
+Tile t owns coefficient 8c + t of every block (slot c = 0..7) and bits
+32t + 31:32t of both buses. It has two MAC lanes (``LANES`` = 2).
+
+- input stage: one 28x28 multiplier forming x_i * v_i, reduced by the shared
+  reducer and written to the loading half of the residue buffer
+- MAC lanes 0 and 1: each a pipelined 28x28 multiplier and a 64-bit
+  accumulator whose add and start-value select close in one cycle
+- reducer: one, pipelined, one reduction a cycle, shared by the target sums,
+  the redundant pass and the input stage, in that order of priority
+- redundant pass: its own 28x28 multiplier. It multiplies each y_i by w_i as
+  it leaves the reducer, and x_r by m_r - u, accumulates per slot, and takes
+  one reduction a slot for alpha, which is written to the loading half before
+  that half is released to the lanes
+- correction and output stage: the output register toward the top's output
+  slice
+
+Products are numbered 0 .. k within a slot: product i < k is y_i, product k
+is alpha. Lane 0 takes the even products and lane 1 the odd ones, so each lane
+does S = ceil((k + 1) / 2) MAC cycles a slot (a lane with no product left in
+the last cycle adds zero). Within a block the loop is target-major: for each
+target j, slots c = 0..7, each over S MAC cycles. Lane L keeps its products
+in its residue buffer half at word 8m + c for product 2m + L.
+
+A lane's matrix words for target j are read from its bank once per target
+into registers, prefetched while target j - 1 computes. q_j and mu(q_j) are
+read from lane 1's bank and held for the reducer, the correction stage and the
+alpha column. The source constants (words 180 .. 223 of lane 0's bank) are
+read into registers once, when an operation starts.
+
+The block period is the largest of the MAC time, the input time and the
+reducer time given in the interface document. For n_t of 4 or more the MAC
+binds at every k.
+
+Tile ports
+~~~~~~~~~~
+
+=============== ===== ===== ====== ==========================================
+Port            Dir   Width Edge   Function
+=============== ===== ===== ====== ==========================================
+``clk``         in    1     north  core clock, at the edge's middle
+``bc_reset``    in    1     north  synchronous core reset, active high
+``bc_valid``    in    1     north  broadcast command valid
+``bc_cmd``      in    2     north  0 BANK0 write, 1 BANK1 write,
+                                   2 configuration write, 3 start
+``bc_addr``     in    8     north  bank word, or configuration word in [3:0]
+``bc_data``     in    32    north  write data; for start: [3:0] k,
+                                   [13:8] n_t, [31:16] block count
+``in_data``     in    32    north  input residue
+``in_valid``    in    1     north  input residue offered
+``in_ready``    out   1     north  input residue taken when both are high
+``scan_en``     in    1     north  scan shift enable
+``scan_in``     in    8     north  scan chain inputs
+``out_data``    out   32    south  output residue
+``out_valid``   out   1     south  output residue, one cycle each
+``st_stall``    in    1     south  stall request from the output slice
+``scan_out``    out   8     south  scan chain outputs
+=============== ===== ===== ====== ==========================================
+
+Every tile input is driven from a register of the top, and every tile output
+comes from a register, ANDed with the inverse of the stall register for
+``in_ready`` and ``out_valid``.
+
+The tile registers ``st_stall`` every cycle (cleared while ``bc_reset`` is
+high). While that register is 1, the clock gates of the tile's pipeline are
+off, and ``in_ready`` and ``out_valid`` are low. So the top sees a transfer on
+``in_`` or ``out_`` at exactly the edges at which the tile's pipeline
+advances, and a stalled tile neither loses nor repeats a residue.
+
+Commands arrive only while the tile is idle. A start loads the source
+constants, then takes k + 1 limbs of eight residues for each block and sends
+n_t residues for each slot of each block, in the order of the interface
+document, and returns to idle after the last block.
+
+Latency budget
+--------------
+
+From the cycle in which a slot's final accumulate is registered to the cycle
+in which its residue is on ``ntt_data`` with ``ntt_valid``:
+
+================================ ======
+Stage                            Cycles
+================================ ======
+lane sum                         1
+reducer                          6
+correction and output register   2
+top output slice register        1
+total                            10
+limit                            13
+================================ ======
+
+With the final accumulate at edge A and no stall, the tile's ``out_valid``
+is high in the cycle after edge A + 9 and the residue is on ``ntt_data`` from
+edge A + 10. The tile and the output slice each check their share with a
+simulation assertion.
+
+Memories
+--------
+
+Six ``fakeram7_256x32`` single-port SRAMs per tile, 48 in the unit, behind
+the wrapper ``bcu_sram``. Read data leave the macro 218 ps after the clock
+(typical view only, so timing and power that rest on it are estimates).
+
+============ ================================================================
+Macro        Use
+============ ================================================================
+buffer 0A/0B lane 0 residue buffer halves, 8 S words a block each
+buffer 1A/1B lane 1 residue buffer halves
+bank 0       lane 0 constants
+bank 1       lane 1 constants
+============ ================================================================
+
+One half of each lane's buffer is loaded while the other is read by the
+lanes; the halves swap at each block. The project's simulation model of the
+macro replaces the word on a write and gives unknown read data after an edge
+at which ``ce_in`` is low.
+
+Clocks and modes
+----------------
+
+========= ============================ ========== ===========
+Clock     Source                       ``func``   ``shift``
+========= ============================ ========== ===========
+``clk``   core clock, north edge       1.000 ns   10.000 ns
+``reg_clk`` register port, west edge   5.000 ns   10.000 ns
+========= ============================ ========== ===========
+
+The clocks are asynchronous. The modes are ``func`` and ``shift``
+(``scan_en`` = 1 by case analysis).
+
+Resets
+~~~~~~
+
+``rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously
+and released through a synchronizer (``bcu_sync``) in its own clock, then used
+synchronously, so every functional flop is a plain flop that scan can
+replace. Only synchronizer flops keep an asynchronous reset, and they stay out
+of the scan chains. The core reset reaches the tiles through the broadcast
+path's register depth, so all tiles and the top's slices leave reset in the
+same cycle. ``sp_ready`` and ``ntt_valid`` are gated by the asynchronously
+asserted output of the core reset synchronizer.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side captures a request's fields and raises a request level
+toward ``clk``. The core synchronizes that level (two flops), executes the
+access with the fields held, places the response in a register without reset
+and raises its response level. The ``reg_clk`` side synchronizes the response
+level, loads ``reg_rdata`` and ``reg_err``, raises ``reg_ack`` and drops its
+request level. ``reg_ack`` falls once ``reg_req`` is low and the synchronized
+response level is low again, and a new request is taken only while that level
+is low.
+
+The ``reg_clk`` side learns of a core reset through a two-flop synchronizer of
+``rst_n`` in ``reg_clk``, so its decisions never see an unsynchronized edge.
+A response seen before the reset is acknowledged normally; otherwise the
+access is answered with ``reg_err`` once the synchronized reset has ended.
+The request level is dropped as soon as the reset is seen, and the minimum
+core reset covers the time for the core to see it low, so no access is
+replayed.
+
+Scan
+----
+
+Eight chains per tile, threaded through the tiles at the top (chain n enters
+``u_tile0`` and leaves ``u_tile7``), with a lockup latch at each tile
+boundary, plus one chain of the top's ``clk`` flops (chain 8) and one of its
+``reg_clk`` flops (chain 9). Scan ports are declared in the RTL of both
+levels. Clock gates use the ASAP7 ICG with its SE pin on ``scan_en``.
+
+Round-to-nearest change
+-----------------------
+
+The late change adds bit 0 (ROUND) of TILE_CONFIG in every tile. With it set,
+lane 0's accumulation for target j starts from init_j (lane 0 bank word
+144 + j) instead of zero. Designed in now:
+
+- the bit position is reserved in the base map, and the configuration
+  command already reaches every tile;
+- lane 0's prefetch schedule keeps a free bank read for init_j in every
+  target period;
+- lane 0's start-value select already has an input for a start constant, tied
+  to zero, and free placement space is left around it.
+
+The change is at most 200 cells per tile, adds no pin, macro or clock tree
+branch, and is applied as an ECO script on the routed tile.
