@@ -199,7 +199,9 @@ BAD_ACCESS  any access to an unmapped address, or a write to ID or STATUS
 BAD_VALUE   a write to OPERATION or BLOCKS with a value out of range
 =========== =============================================================
 
-Each of these accesses returns ``reg_err`` and has no other effect. Writes to
+Each of these accesses returns ``reg_err`` and has no other effect. A write
+that is both out of range and made while BUSY sets both WRITE_BUSY and
+BAD_VALUE. Writes to
 the tile configuration space and banks go to all eight tiles at once.
 
 Conflicts on one address or resource
@@ -264,7 +266,9 @@ The register port is not reset by ``rst_n``. For an access in progress when
   hold the new or the old value.
 
 A request raised while the core is in reset waits and is answered with
-``reg_err`` after the core has left reset. No access is ever carried out
+``reg_err`` after the core has left reset. The port learns that ``rst_n`` has
+risen through the same synchronizer, so a request raised up to three
+``reg_clk`` edges after that rise can still be answered this way. No access is ever carried out
 twice, and every request receives exactly one acknowledge. ``ERROR`` is not
 set by these answers, since the core reset clears it.
 

@@ -1,0 +1,54 @@
+Integration notes
+=================
+
+Bomu-BCU is delivered as one hardened strip, ``bcu_top``, that contains eight
+placed copies of the hardened tile ``bcu_tile``. It sits between the
+scratchpad rows to the north and the NTT unit to the south, whose heights set
+its own. The accelerator has four units, one per compute cluster.
+
+Pins
+----
+
+============ ================================================================
+Edge         Pins
+============ ================================================================
+north        ``sp_data[32t+31:32t]`` above tile t; ``sp_valid``, ``sp_ready``
+             and ``clk`` at the middle of the edge
+south        ``ntt_data[32t+31:32t]`` below tile t; ``ntt_valid`` and
+             ``ntt_ready`` at the middle of the edge
+west         ``reg_clk``, ``reg_rst_n``, ``reg_*``, ``rst_n``, ``scan_en``,
+             ``scan_in[9:0]``, ``scan_out[9:0]``
+============ ================================================================
+
+Every signal pin is on the top's routing layers, at most M7.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock (1.0 GHz) and ``reg_clk`` the register port clock
+(200 MHz). They are asynchronous. Both resets are active low, asserted
+asynchronously and released inside the unit through synchronizers. Both
+clocks must run while either reset is low, for the minimum times in the
+interface document.
+
+The bus budgets assumed at the unit's pins, against the mean clock arrival at
+the port registers:
+
+============== ========================================
+Interface      Budget outside the unit
+============== ========================================
+``sp_*``       450 ps on inputs and on ``sp_ready``
+``ntt_*``      400 ps on ``ntt_ready`` and on outputs
+``reg_*``      2.25 ns each way
+============== ========================================
+
+Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to see
+5 fF.
+
+Views
+-----
+
+For each revision (base and round-to-nearest) and each level: the routed
+database, GDS, LEF abstract, Liberty at the slow, typical and fast corners,
+netlist, SPEF per corner and the SDC per mode. The tile's abstract and Liberty
+are for the cluster owner, who places the strip as one block.
