@@ -112,7 +112,7 @@ output beat of one block to that of the next with neither bus stalling, is
 the largest of
 
 ========== ====================== ==========================================
-Bound      Cycles a block         Binds
+Bound      Cycles a block         Largest
 ========== ====================== ==========================================
 MAC        8 n_t S                n_t >= 4 at every k, n_t >= 2 at k = 1
 input      8 (k + 1)              k = 1 and n_t = 1
@@ -121,10 +121,12 @@ reducer    8 (n_t + k + 1)        k >= 2 and n_t < 4 (n_t < 3 unless k = 3)
 
 At k = 1 the reducer serves only the target sums, and its bound is 8 n_t.
 
-When the MAC bound binds the period equals it exactly. When the input or
-reducer bound binds, the period is at most that bound plus 24 cycles, the
-turnaround in which the last slot's redundant residue is finished before the
-next block's MAC can start.
+The period equals the MAC bound exactly when that bound exceeds both others,
+and at k = 1 with n_t >= 2. Otherwise the period is at most the largest bound
+plus 24 cycles, the turnaround in which the last slot's redundant residue is
+finished before the next block's MAC can start. This includes the three ties
+of the MAC and reducer bounds, at (k, n_t) = (2, 3), (3, 4) and (5, 3), where
+the reducer would have to be busy in every cycle.
 
 A 2^16-coefficient polynomial (1,024 blocks) at k = 4 and n_t = 24 takes
 1,024 x 576 = 589,824 cycles plus the pipeline fill. The workload run of the

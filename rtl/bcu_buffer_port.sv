@@ -82,8 +82,17 @@ module bcu_buffer_port #(
 
   assign read_data = read_half_q ? macro_read_data[1][27:0] : macro_read_data[0][27:0];
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       read_meets_write: assert (!(write_valid && read_valid && write_half == read_half))
         else $error("residue buffer half written and read in one cycle");
     end

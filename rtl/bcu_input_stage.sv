@@ -293,8 +293,17 @@ module bcu_input_stage #(
   assign request_slot = head_slot;
   assign request_parity = head_parity;
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       queue_overflow: assert (!(queue_push && queue_count == (POINTER_WIDTH + 1)'(QUEUE_DEPTH)))
         else $error("input queue overflow");
     end

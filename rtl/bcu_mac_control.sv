@@ -186,8 +186,17 @@ module bcu_mac_control (
     operation_last <= {operation_last[4:1], block_last && block == block_count - 16'd1};
   end
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && running && block != block_count) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset && running && block != block_count) begin
       lanes_pause_in_block: assert (!(target_first && !block_first && !fetch_ready))
         else $error("lanes paused inside a block, so the early half release is wrong");
     end

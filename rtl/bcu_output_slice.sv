@@ -67,9 +67,18 @@ module bcu_output_slice (
     end
   end
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // slice share of the latency budget
   always_ff @(posedge clk) begin
-    if (!reset && out_valid && (fill == 3'd0 || (fill == 3'd1 && take))) begin
+    if (checks_armed && !reset && out_valid && (fill == 3'd0 || (fill == 3'd1 && take))) begin
       assert (head_load && !head_from_body)
         else $error("residue into an empty output slice missed the head register");
     end

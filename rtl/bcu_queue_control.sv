@@ -48,8 +48,17 @@ module bcu_queue_control #(
     end
   end
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(body_write && !body_read && body_count == 2'(BODY_DEPTH)))
         else $error("queue overflow");
     end

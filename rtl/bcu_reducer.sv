@@ -2,6 +2,7 @@ module bcu_reducer #(
   parameter int TAG_WIDTH = 8
 ) (
   input  logic                 clk,
+  input  logic                 reset,
   input  logic                 in_valid,
   input  logic [59:0]          in_value,
   input  logic [27:0]          in_modulus,
@@ -41,7 +42,6 @@ module bcu_reducer #(
   localparam int ESTIMATE_LEVELS = level_count(ESTIMATE_ROWS);
   localparam int MULTIPLE_LEVELS = level_count(MULTIPLE_ROWS);
 
-  // valid has no reset, so six cycles with in_valid low flush the pipeline
   logic [5:1] valid;
   logic [TAG_WIDTH-1:0] tag_1;
   logic [TAG_WIDTH-1:0] tag_2;
@@ -76,9 +76,20 @@ module bcu_reducer #(
   logic [30:0] less_two;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // valid pipeline
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid <= '0;
+      out_valid <= 1'b0;
+    end
+    else begin
+      valid <= {valid[4:1], in_valid};
+      out_valid <= valid[5];
+    end
+  end
+
   // stage 1 input registers
   always_ff @(posedge clk) begin
-    valid[1] <= in_valid;
     tag_1 <= in_tag;
     value_1 <= in_value;
     modulus_1 <= in_modulus;
@@ -116,7 +127,6 @@ module bcu_reducer #(
   end
 
   always_ff @(posedge clk) begin
-    valid[2] <= valid[1];
     tag_2 <= tag_1;
     estimate_sum <= estimate_tree[ESTIMATE_LEVELS - 1].row[0];
     estimate_carry <= estimate_tree[ESTIMATE_LEVELS - 1].row[1];
@@ -129,7 +139,6 @@ module bcu_reducer #(
   assign estimate = estimate_sum + estimate_carry;
 
   always_ff @(posedge clk) begin
-    valid[3] <= valid[2];
     tag_3 <= tag_2;
     quotient <= estimate[62:33];
     value_3 <= value_2;
@@ -167,7 +176,6 @@ module bcu_reducer #(
   end
 
   always_ff @(posedge clk) begin
-    valid[4] <= valid[3];
     tag_4 <= tag_3;
     multiple_sum <= multiple_tree[MULTIPLE_LEVELS - 1].row[0];
     multiple_carry <= multiple_tree[MULTIPLE_LEVELS - 1].row[1];
@@ -177,7 +185,6 @@ module bcu_reducer #(
 
   // stage 5 remainder below 3m
   always_ff @(posedge clk) begin
-    valid[5] <= valid[4];
     tag_5 <= tag_4;
     remainder <= value_4 - multiple_sum - multiple_carry;
     modulus_5 <= modulus_4;
@@ -198,19 +205,25 @@ module bcu_reducer #(
   end
 
   always_ff @(posedge clk) begin
-    out_valid <= valid[5];
     out_tag <= tag_5;
     out_result <= corrected;
   end
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // result check
-`ifndef SYNTHESIS
-  always @(posedge clk) begin
-    if (valid[5]) begin
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset && valid[5]) begin
       assert (corrected < modulus_5)
         else $error("reducer result %0d not below modulus %0d", corrected, modulus_5);
     end
   end
-`endif
 
 endmodule

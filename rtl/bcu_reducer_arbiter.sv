@@ -79,6 +79,7 @@ module bcu_reducer_arbiter (
     .TAG_WIDTH (TAG_WIDTH)
   ) u_reducer (
     .clk        (clk),
+    .reset      (reset),
     .in_valid   (issue_valid),
     .in_value   (issue_value),
     .in_modulus (issue_modulus),

@@ -191,8 +191,17 @@ module bcu_redundant_pass (
   assign alpha_slot = select;
   assign alpha_parity_next = ~alpha_parity[select];
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       accumulate_while_pending: assert (!(product_valid[1] && pending[product_slot[1]]))
         else $error("redundant product for a slot whose alpha is not yet issued");
       residue_meets_reduced: assert (!(residue_valid && reduced_valid))

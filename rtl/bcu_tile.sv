@@ -547,8 +547,17 @@ module bcu_tile (
     end
   end
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge gated_clk) begin
-    if (!bc_reset) begin
+    if (bc_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (checks_armed && !bc_reset) begin
       output_latency: assert (out_valid_q == accumulate_history[9])
         else $error("residue did not leave nine cycles after its final accumulate");
     end
@@ -566,7 +575,7 @@ module bcu_tile (
   assign write_modulus_1 = product_1 < source_count ? source_modulus[product_1[2:0]] : redundant_modulus;
 
   always_ff @(posedge gated_clk) begin
-    if (!bc_reset) begin
+    if (checks_armed && !bc_reset) begin
       canonical_write_0: assert (!write_valid_0 || write_data_0 < write_modulus_0)
         else $error("lane 0 buffer write %0d not below its modulus %0d", write_data_0, write_modulus_0);
       canonical_write_1: assert (!write_valid_1 || write_data_1 < write_modulus_1)

@@ -235,8 +235,17 @@ module bcu_tile_control (
     end
   end
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge gated_clk) begin
-    if (!bc_reset && running) begin
+    if (bc_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (checks_armed && !bc_reset && running) begin
       write_while_computing: assert (!(buffer_write_valid && half_computing[buffer_write_half]))
         else $error("residue buffer half written before the lanes finished reading it");
     end
@@ -244,7 +253,7 @@ module bcu_tile_control (
 
   // commands arrive only while the tile is idle
   always_ff @(posedge gated_clk) begin
-    if (!bc_reset && command_valid) begin
+    if (checks_armed && !bc_reset && command_valid) begin
       command_while_busy: assert (state == STATE_IDLE)
         else $error("bc_ command while the tile is busy");
     end

@@ -323,9 +323,18 @@ module bcu_top (
   // chains 8 and 9 are stitched by the flow
   assign scan_out = {2'b00, scan_chain[8]};
 
+  // checks start after the first reset
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (top_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // lockstep of the tiles and the slices
   always_ff @(posedge clk) begin
-    if (!top_reset) begin
+    if (checks_armed && !top_reset) begin
       assert (in_ready == {8{in_ready[0]}} && out_valid == {8{out_valid[0]}})
         else $error("tiles out of lockstep");
       assert (in_valid == {8{input_common_valid}} && output_head_valid == {8{output_common_valid}})
