@@ -141,7 +141,8 @@ Register port
 The port is four-phase. The requester raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` and holds all four until ``reg_ack`` rises. It
 then lowers ``reg_req``, and must not raise it again until ``reg_ack`` has
-fallen. ``reg_rdata`` and ``reg_err`` are valid while ``reg_ack`` is high.
+fallen. ``reg_rdata`` and ``reg_err`` are valid while ``reg_ack`` is high,
+and both are 0 while it is low.
 ``reg_ack`` falls only after ``reg_req`` is low and the core's side of the
 crossing has returned to idle, so a new request can never be answered with an
 earlier request's response. Accesses are executed one at a time, in order.
