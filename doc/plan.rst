@@ -137,6 +137,120 @@ The block period is the largest of the MAC time, the input time and the
 reducer time given in the interface document. For n_t of 4 or more the MAC
 binds at every k.
 
+Tile pipeline
+~~~~~~~~~~~~~
+
+Cycles below count edges of the tile's gated clock, that is, cycles in which
+the tile is not stalled.
+
+Start. The start command registers k, n_t, the block count and S. The tile
+then reads lane 0 bank words 180 to 223 (44 reads, one a cycle) into the
+source constant registers of the input stage and the redundant pass, and
+begins to take input.
+
+Input stage. An accepted beat is registered, and that register is the
+operand register of the x_i * v_i multiplier. Two cycles later the product
+enters a six-entry queue toward the reducer. ``in_ready`` is computed a cycle
+ahead and is high only when:
+
+- the operation still expects beats;
+- for a beat of limb i < k, the beats accepted and not yet issued to the
+  reducer stay at most six;
+- for a beat of limb k, the redundant multiplier is free in the cycle the beat
+  reaches it (a reduced y_i has precedence there);
+- for the first beat of a block, the block's buffer half is free.
+
+At k = 1 neither multiplier nor reducer is used: x_0 goes to lane 0's word c
+and a zero alpha to lane 1's word c, in the cycle after the beat is taken.
+
+Reducer sharing. The arbiter grants the target sum first, then an alpha
+request, then the queue head, so the target path has a fixed latency. A
+10-bit tag travels with each request (kind, last of operation, i, c and the
+block's half). One cycle after the reducer, a result register routes the
+value to the output register (target), to a buffer write and the redundant
+multiplier (y_i), or to a buffer write (alpha). Every buffer write comes from
+that register or, at k = 1, from the input register, so there is at most one
+a cycle.
+
+Redundant pass. The operand registers of its multiplier take either
+(x_r, m_r - u) or (y_i, w_i). Eight 60-bit slot accumulators each count their
+products. The first product of a slot starts from zero, and the (k + 1)-th
+marks the slot pending. The lowest pending slot is offered to the reducer
+modulo m_r. The running sum of the slot that the next product goes to is read
+a cycle early, so the add has no eight-way select in front of it.
+
+Buffer halves. Each half is loading (its block's first beat taken), ready
+(all 8 (k + 1) words written) or computing (the lanes started on it). A block's
+first beat is taken when its half is neither loading nor ready, and the lanes
+have at most 12 reads left in it (2 at k = 1), because the first write follows
+the first beat by ten cycles (one at k = 1) and the lanes never pause inside a
+block.
+
+MAC lanes. The loop runs over block, target j, slot c and step m = 0..S-1.
+In the cycle of an issue the buffer address is presented. The read data and
+the operand select follow a cycle later, the operand registers a cycle after
+that, the product two cycles later, and the accumulate one cycle after the
+product: acc <= (first step ? start value : acc) + product. The start value is
+a lane input, zero for both lanes in the base revision. The lanes issue in
+every cycle across slot, target and block boundaries while the next target's
+constants are fetched and the next block's half is ready. A block's first
+issue waits at least one block period (the largest bound of the interface)
+after the previous block's, which evens the output rate where the reducer
+binds.
+
+Target fetch. During target j the constants of target j + 1 are read, one
+word a bank a cycle: lane 0's matrix words, then one idle step kept for the
+late change's init_j, and lane 1's matrix words, q_j and both factor words.
+That is at most eight cycles, against a target period of 8 S cycles. At the
+target's first issue the fetched set becomes current, and q_j - 1 is formed.
+
+Lane sum. At the edge after a slot's final accumulate the two lane sums are
+added (60 bits). The sum stage holds q_j and its factor for all eight slots of
+the target.
+
+Top level detail
+~~~~~~~~~~~~~~~~
+
+Reset and broadcast depth. The core reset leaves its synchronizer, passes a
+west-block register, and then one register per tile (which drives that
+tile's ``bc_reset`` and resets its two slices) or the top's own register
+(which resets the sequencer and both merge blocks). The sequencer's command
+register feeds the same two stages, so every tile receives a command two
+cycles after the sequencer registers it. The per-tile stages are separate
+instances marked to be kept, so that synthesis does not merge the eight
+copies.
+
+Input slices. ``sp_valid`` is registered at its pin together with the
+transfer, then once more in each slice. ``sp_data`` is registered under its
+pins and once more. Each slice has a queue of four words (a head register
+that drives ``in_data`` and ``in_valid``, and three more). In steady flow the
+head is taken every cycle, and three more beats are committed: the pin
+register, the second stage and the beat admitted by the current ``sp_ready``.
+So ``sp_ready`` stays high at an edge only if
+
+   sp_ready + accepted + delayed + fill - take + 1 <= 4
+
+and four words keep one beat a cycle. The input beat counter closes
+``sp_ready`` exactly at the operation's last beat.
+
+Output slices. Each slice is a head register that drives its 32 ``ntt_data``
+pins and two more words. A residue that enters an empty slice goes straight
+into the head register, so it is on ``ntt_data`` in the next cycle.
+``ntt_ready`` from the pin acts on all eight heads in the cycle in which it is
+sampled. ``st_stall`` is a flop per slice, and the tile registers it once
+more, so after ``st_stall`` rises at edge e a residue can still arrive at e
+and e + 1, and after it falls at edge f the next one arrives at f + 2. With s
+the current ``st_stall``, p the residue arriving and fill the slice's count,
+``st_stall`` stays low only if
+
+   fill + p - take + (1 - s) + 1 <= 3
+
+which three words meet with one beat a cycle and ``ntt_ready`` high.
+``ntt_valid`` is the head-valid flop of a central copy of the slices' queue,
+and ``sp_ready`` likewise comes from a central copy of the input queue. The
+tiles run in lockstep, so the copies agree (checked by simulation
+assertions).
+
 Tile ports
 ~~~~~~~~~~
 

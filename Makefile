@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+THREADS ?= 6
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2[12]*.lib*)
+RTL := $(sort $(wildcard rtl/*.sv))
+PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/open.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/vt.tcl flow/lib/report.tcl flow/lib/picture.tcl flow/lib/picture.py
+LIB := flow/lib
+OPENROAD := openroad -no_init -exit
+VIEW := DESIGN=bcu_tile SOURCE=3_place THREADS=$(THREADS)
+
+# $(call stage,OUTPUT,INPUTS,LOG,COMMAND) runs COMMAND unless OUTPUT exists and
+# the inputs still have the content that built it
+define stage
+	@mkdir -p $(dir $(1)) $(dir $(3))
+	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -e $(1) ] && [ "$$sum" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1) is current"; \
+	else \
+	  rm -f $(1).sha256; \
+	  echo "building $(1)"; \
+	  start=$$(date +%s); \
+	  { $(4); } > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+	  echo "$(1) built in $$(( $$(date +%s) - start )) s"; \
+	  echo $$sum > $(1).sha256; \
+	fi
+endef
+
+.PHONY: kit synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top place check-place
+
+kit:
+	$(call stage,build/kit/lib,$(KIT_LIBS),build/kit/logs/kit.log,$(LIB)/unpack_kit.sh build/kit/lib $(KIT_LIBS))
+
+synth-tile: kit
+	$(call stage,build/bcu_tile/1_synth.v,$(RTL) $(LIB)/kit.tcl $(LIB)/synth.tcl,build/bcu_tile/logs/1_synth.log,DESIGN=bcu_tile yosys -c $(LIB)/synth.tcl)
+
+floorplan-tile: synth-tile
+	$(call stage,build/bcu_tile/2_floorplan.odb,build/bcu_tile/1_synth.v constraints/bcu_tile_func.sdc $(LIB)/kit.tcl $(LIB)/open.tcl $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/report.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/floorplan.tcl flow/bcu_tile/pdn.tcl,build/bcu_tile/logs/2_floorplan.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/floorplan.tcl)
+
+place-tile: floorplan-tile
+	$(call stage,build/bcu_tile/3_place.odb,build/bcu_tile/2_floorplan.odb $(PLACE_SCRIPTS) flow/bcu_tile/setup.tcl flow/bcu_tile/scan.tcl,build/bcu_tile/logs/3_place.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/place.tcl)
+	$(call stage,build/bcu_tile/reports/3_place_route.txt,build/bcu_tile/3_place.odb $(LIB)/congestion.tcl $(LIB)/report.tcl,build/bcu_tile/logs/3_place_route.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/congestion.tcl)
+
+abstract-tile: place-tile
+	$(call stage,build/bcu_tile/bcu_tile.lef,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(LIB)/kit.tcl $(LIB)/open.tcl $(LIB)/abstract.tcl,build/bcu_tile/logs/abstract.log,$(VIEW) CORNERS=SS $(OPENROAD) $(LIB)/abstract.tcl && $(VIEW) CORNERS=TT $(OPENROAD) $(LIB)/abstract.tcl && $(VIEW) CORNERS=FF $(OPENROAD) $(LIB)/abstract.tcl)
+
+synth-top: kit
+	$(call stage,build/bcu_top/1_synth.v,$(RTL) $(LIB)/kit.tcl $(LIB)/synth.tcl,build/bcu_top/logs/1_synth.log,DESIGN=bcu_top yosys -c $(LIB)/synth.tcl)
+
+floorplan-top: synth-top abstract-tile
+	$(call stage,build/bcu_top/2_floorplan.odb,build/bcu_top/1_synth.v build/bcu_tile/bcu_tile.lef build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(LIB)/kit.tcl $(LIB)/open.tcl $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/report.tcl flow/bcu_top/setup.tcl flow/bcu_top/floorplan.tcl flow/bcu_top/pdn.tcl,build/bcu_top/logs/2_floorplan.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/floorplan.tcl)
+
+place-top: floorplan-top
+	$(call stage,build/bcu_top/3_place.odb,build/bcu_top/2_floorplan.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib $(PLACE_SCRIPTS) flow/bcu_top/setup.tcl flow/bcu_top/scan.tcl,build/bcu_top/logs/3_place.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/place.tcl)
+	$(call stage,build/bcu_top/reports/3_place_route.txt,build/bcu_top/3_place.odb $(LIB)/congestion.tcl $(LIB)/report.tcl,build/bcu_top/logs/3_place_route.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/congestion.tcl)
+
+place: place-tile place-top
+
+check-place: place
+	DESIGN=bcu_tile $(OPENROAD) $(LIB)/check_targets.tcl
+	DESIGN=bcu_top $(OPENROAD) $(LIB)/check_targets.tcl

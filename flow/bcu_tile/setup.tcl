@@ -1,0 +1,34 @@
+# outline, from the first synthesis at 52% utilization
+set die_width 107.136
+set die_height 140.130
+set core_margin_x 1.026
+set core_margin_y 1.080
+
+# macros and their channels
+set sram_master fakeram7_256x32
+set pin_keepout 3.0
+set pin_channel 4.0
+set macro_halo_y 1.08
+
+# pins and routing
+set pin_layer M5
+set top_routing_layer M6
+set place_density 0.62
+set slvt_limit 0.27
+
+proc block_libs {corner} {
+  return {}
+}
+proc block_lefs {} {
+  return {}
+}
+
+# SRAM instances by role
+set sram_patterns {
+  buffer0a *u_buffer_0a/u_ram
+  buffer0b *u_buffer_0b/u_ram
+  buffer1a *u_buffer_1a/u_ram
+  buffer1b *u_buffer_1b/u_ram
+  bank0 *u_bank_0/u_ram
+  bank1 *u_bank_1/u_ram
+}

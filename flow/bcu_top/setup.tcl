@@ -1,0 +1,37 @@
+# strip outline: west block, eight tiles with channels between them, a band above and below
+set tile_width 107.136
+set tile_height 140.130
+set tile_origin_x 13.392
+set channel 6.048
+set band 4.860
+set core_margin_x 1.026
+set core_margin_y 1.080
+set tile_origin_y [expr {$core_margin_y + $band}]
+set die_width [expr {$tile_origin_x + 8 * $tile_width + 7 * $channel + $core_margin_x}]
+set die_height [expr {$tile_origin_y + $tile_height + $band + $core_margin_y}]
+
+# tiles and their halos
+set tile_master bcu_tile
+set tile_halo_x [expr {$channel / 2}]
+set tile_halo_y 0.54
+
+# pins and routing
+set pin_layer M5
+set side_pin_layer M4
+set top_routing_layer M7
+set place_density 0.45
+set slvt_limit 0.27
+
+# the tile's abstract, from its placed database
+proc block_libs {corner} {
+  return [list $::repo/build/bcu_tile/bcu_tile_$corner.lib]
+}
+proc block_lefs {} {
+  return [list $::repo/build/bcu_tile/bcu_tile.lef]
+}
+
+# scan lockup latch at each tile boundary
+set lockup_latch DLLx1_ASAP7_75t_L
+
+# the west end of the strip, drawn apart since the whole strip is too long to read
+set picture_detail {0 0 240 152}

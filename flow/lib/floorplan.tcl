@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] open.tcl]
+source $repo/flow/lib/scan.tcl
+source $repo/flow/lib/report.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs [block_lefs]] {
+  read_lef $lef
+}
+read_verilog $build/1_synth.v
+link_design $design
+source $platform/setRC.tcl
+read_flow_sdc
+
+# outline and rows
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $platform/openRoad/make_tracks.tcl
+
+# macros, channels, taps and pins
+source $repo/flow/$design/floorplan.tcl
+
+# supply grid
+source $repo/flow/$design/pdn.tcl
+
+# scan flops in place of plain flops
+replace_scan_flops
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# utilization over the core less macros, the figure that sized the outline
+set summary [cell_summary]
+set report [open $build/reports/2_floorplan.txt w]
+puts $report [format "cells %d taps %d cell area %.1f um2 macro area %.1f um2 core area %.1f um2 utilization %.1f%%" \
+  [dict get $summary cells] [dict get $summary taps] [dict get $summary cell_area] [dict get $summary macro_area] \
+  [dict get $summary core_area] [expr {100 * [dict get $summary utilization]}]]
+close $report
+
+write_db $build/2_floorplan.odb
