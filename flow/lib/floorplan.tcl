@@ -26,6 +26,25 @@ source $repo/flow/$design/pdn.tcl
 # scan flops in place of plain flops
 replace_scan_flops
 
+# Synthesis leaves a buffer behind a tie where a constant leaves a module on several
+# ports, and the tie repair after placement cannot reach through it. These buffers go
+# here, since after timing-driven placement the same remove_buffers call took out every
+# buffer of the tile. Ties that drive ports are left to the scan stitching.
+set tie_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} continue
+  set driver [$input getFirstOutput]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    lappend tie_buffers [$inst getName]
+  }
+}
+if {[llength $tie_buffers]} {
+  remove_buffers {*}$tie_buffers
+}
+
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 

@@ -12,6 +12,14 @@ global_placement -timing_driven -routability_driven -density $place_density
 # scan chains by location
 source $repo/flow/$design/scan.tcl
 
+# one tie cell for each constant input, since repair never buffers a tie net; this
+# follows the stitching, which frees the scan outputs' ties
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 # every endpoint constrained, the scan inputs included now
 if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
   error "timing constraints are incomplete"
@@ -29,6 +37,9 @@ repair_timing -setup -repair_tns 100
 limit_slvt $slvt_limit
 set_dont_use [get_lib_cells */*_SL]
 repair_timing -setup -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+
+# slews that timing repair left behind
+repair_design
 detailed_placement
 estimate_parasitics -placement
 report_stage 3_place

@@ -56,7 +56,7 @@ setundef -zero
 abc -script $repo/flow/lib/abc.script -D 1000 -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 
