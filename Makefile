@@ -58,3 +58,60 @@ place: place-tile place-top
 check-place: place
 	DESIGN=bcu_tile $(OPENROAD) $(LIB)/check_targets.tcl
 	DESIGN=bcu_top $(OPENROAD) $(LIB)/check_targets.tcl
+
+CI := build/ci
+
+.PHONY: test test-model test-tile test-top test-flow
+
+test:
+	$(MAKE) -j 4 test-model test-tile test-top test-flow
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+test-tile:
+	signoff run signoff/bcu_tile.toml --only lock,design,bench,mutants -j 4 --out $(CI)/bcu_tile
+
+test-top:
+	signoff run signoff/bcu_top.toml --only lock,design,bench,mutants -j 4 --out $(CI)/bcu_top
+
+test-flow: place-tile synth-top
+	DESIGN=bcu_tile $(OPENROAD) $(LIB)/check_targets.tcl
+	signoff run signoff/bcu_tile.toml --early build/bcu_tile/3_place.odb -j 2
+	signoff run signoff/bcu_top.toml --early build/bcu_top/1_synth.v -j 2 -D tile_views=build/bcu_tile/none
+
+BACKEND_SCRIPTS := flow/lib/kit.tcl flow/lib/open.tcl flow/lib/report.tcl flow/lib/timing.tcl
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+KIT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS := $(PYTHON_EXE) $(LIB)/gds.py --tech $(PLATFORM)/KLayout/asap7.lyt
+TILE_VIEW := DESIGN=bcu_tile THREADS=$(THREADS)
+
+.PHONY: cts-tile route-tile final-tile views-tile cts-top route-top final-top signoff
+
+cts-tile: place-tile
+	$(call stage,build/bcu_tile/4_cts.odb,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/clock.tcl,build/bcu_tile/logs/4_cts.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
+
+route-tile: cts-tile
+	$(call stage,build/bcu_tile/5_route.odb,build/bcu_tile/4_cts.odb $(BACKEND_SCRIPTS) $(LIB)/route.tcl flow/bcu_tile/setup.tcl,build/bcu_tile/logs/5_route.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/route.tcl)
+
+final-tile: route-tile
+	$(call stage,build/bcu_tile/6_final.odb,build/bcu_tile/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_tile/logs/6_final.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/final.tcl)
+	$(call stage,build/bcu_tile/6_final.gds,build/bcu_tile/6_final.odb $(LIB)/gds.py,build/bcu_tile/logs/6_final_gds.log,$(GDS) bcu_tile build/bcu_tile/6_final.def build/bcu_tile/6_final.gds --lef $(KIT_LEFS) --gds $(KIT_GDS) --picture build/bcu_tile/reports/6_final.png)
+
+# the routed tile's views replace the placed abstract that the top's first placement used
+views-tile: final-tile abstract-tile
+	$(call stage,build/bcu_tile/bcu_tile_FF.spef,build/bcu_tile/6_final.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl,build/bcu_tile/logs/views.log,$(TILE_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
+
+cts-top: views-tile place-top
+	$(call stage,build/bcu_top/4_cts.odb,build/bcu_top/3_place.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl flow/bcu_top/setup.tcl flow/bcu_top/clock.tcl,build/bcu_top/logs/4_cts.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
+
+route-top: cts-top
+	$(call stage,build/bcu_top/5_route.odb,build/bcu_top/4_cts.odb $(BACKEND_SCRIPTS) $(LIB)/route.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_route.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/route.tcl)
+
+final-top: route-top final-tile
+	$(call stage,build/bcu_top/6_final.odb,build/bcu_top/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_top/logs/6_final.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/final.tcl)
+	$(call stage,build/bcu_top/6_final.gds,build/bcu_top/6_final.odb build/bcu_tile/6_final.gds $(LIB)/gds.py,build/bcu_top/logs/6_final_gds.log,$(GDS) bcu_top build/bcu_top/6_final.def build/bcu_top/6_final.gds --lef $(KIT_LEFS) build/bcu_tile/bcu_tile.lef --gds $(KIT_GDS) build/bcu_tile/6_final.gds --picture build/bcu_top/reports/6_final.png)
+
+signoff: views-tile final-top
+	signoff run signoff/bcu_tile.toml -j $(THREADS) --out build/so_tile_full
+	signoff run signoff/bcu_top.toml -j $(THREADS) --out build/so_top_full

@@ -17,3 +17,31 @@ sdc = ["constraints/bcu_tile_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# handshakes to the bus slices in the top's bands
+[[timing.port]]
+name = "in_ready"
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "out_valid"
+output_ns = [0.0, 0.45]
+
+# scan ports, threaded through the tiles at 100 MHz
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# every other port: registers of the top beside the tile's edge
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty; hold is at the
+fast corner. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - tile
+     - synthesis
+     - +327 (no wires)
+     - 0
+     - --
+     - --
+     - --
+     - 5,992
+     - `r01_first_synthesis.rst`
+   * - r01
+     - top
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,960
+     - `r01_first_synthesis.rst`
+   * - r02
+     - tile
+     - placement
+     - +101.8
+     - 0
+     - not repaired
+     - none
+     - --
+     - 6,292
+     - `r02_tile_slew.rst`
+   * - r03
+     - tile
+     - placement, global route estimate
+     - +81.2 (+43.3 with route parasitics)
+     - 0
+     - -8.4 (ideal clocks)
+     - none
+     - --
+     - 6,294
+     - `r03_placement.rst`
+   * - r03
+     - top
+     - placement, global route estimate
+     - +15.7 (+19.3 with route parasitics)
+     - 0
+     - -9.9 (ideal clocks)
+     - none
+     - --
+     - 2,315
+     - `r03_placement.rst`
