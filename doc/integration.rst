@@ -6,6 +6,13 @@ placed copies of the hardened tile ``bcu_tile``. It sits between the
 scratchpad rows to the north and the NTT unit to the south, whose heights set
 its own. The accelerator has four units, one per compute cluster.
 
+Outline
+-------
+
+The strip is 913.842 x 152.010 um (6.01:1). Its height is 152 um, more than
+the 115 um first assumed, because the tiles came out 1.8 times their planned
+size; the scratchpad rows and the NTT unit must leave that height.
+
 Pins
 ----
 

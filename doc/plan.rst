@@ -379,6 +379,86 @@ The request level is dropped as soon as the reset is seen, and the minimum
 core reset covers the time for the core to see it low, so no access is
 replayed.
 
+Size
+----
+
+The first synthesis gave 46,981 cells for the tile (6,023 um2 of standard
+cells, 4,758 flops) and 14,368 cells for the top (1,960 um2), against the
+planned 26,000 and 14,000. The reducer takes 9,216 cells (1,220 um2) and each
+of the four 28x28 multipliers about 4,050 (536 um2). One MAC lane would save
+one multiplier and an accumulator, about 5,000 cells, but gives 960 cycles a
+block at k = 4 and n_t = 24, so ``LANES`` stays at 2 and the planned size is
+corrected to these figures. The outline below follows from them.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is sized for 52% utilization, counted as standard cells and taps over
+the core less the macros:
+
+- cells after the scan swap, taps and port buffers: 6,440 um2;
+- core less macros: 6,440 / 0.52 = 12,385 um2, plus six macros of
+  8.36 x 42 um (2,107 um2), gives a core of 14,490 um2;
+- with the strip's aspect held at 6:1 (below), the tile is 107.136 x
+  140.130 um (core 105.084 x 137.970 um), on the 0.27 um row and 0.432 um
+  track grids.
+
+================ ============================================================
+Macro            Place
+================ ============================================================
+buffers 0A, 0B   flush with the west edge, south and north, mirrored so the
+                 pins face east
+buffers 1A, 1B   flush with the east edge, south and north, pins facing west
+banks 0 and 1    back to back in the centre, bank 0's pins facing west and
+                 bank 1's facing east
+================ ============================================================
+
+Rows are cut 3.0 um in front of every macro pin edge and 1.08 um above and
+below every macro, and a soft blockage 4.0 um deep keeps global placement out
+of each channel mouth. Lane 0's logic fills the region between the west
+column and the banks, lane 1's the region east of the banks, the input stage
+sits under the north pins and the reducer, redundant pass and output stage
+over the south pins. Pins are on M5: ``clk`` at the middle of the north edge
+with ``in_data`` around it, ``bc_`` to either side and ``scan_in`` spread;
+``out_data``, ``out_valid`` and ``st_stall`` at the middle of the south edge,
+``scan_out`` spread. The tile routes to M6.
+
+Strip
+~~~~~
+
+============== =========== ===================================================
+Part           Size        Contents
+============== =========== ===================================================
+west block     12.4 um     register port, crossing, sequencer, broadcast root,
+                           scan ports
+north band     4.86 um     input slices under their pins, broadcast stages,
+                           the ``sp_`` handshake and the core reset
+                           synchronizer at the middle
+south band     4.86 um     output slices over their pins, the ``ntt_`` trunk
+                           and the stall flops
+tiles          8 x 107.136 at x = 13.392 + 113.184 t
+channels       6.048 um    repeaters only
+============== =========== ===================================================
+
+The die is 913.842 x 152.010 um, an aspect of 6.01:1. The strip is 152 um
+high rather than the 115 um first assumed: at 115 um the same area at 52%
+would make the strip about 1,190 um long (10:1). The height is given to the
+neighbours in the integration notes. The top routes to M7.
+
+Power grid
+----------
+
+Tile: M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, M6 straps
+0.288 um every 5.4 um (the tile's supply pins), and M5 straps every 2.0 um over
+each macro onto its M4 stripes. Top: the same rails and M5 straps in the bands
+and west block, M6 every 2.7 um there, and M7 straps 0.544 um wide every
+10.8 um over the whole strip onto the tiles' M6 pins. The M7 straps are the
+unit's supply pins; nothing is drawn above M7. The IR-drop limit of 2.5% per
+rail is split as 1.0% in the tile and 1.5% at the top, with 1.5 mW per SRAM.
+
 Scan
 ----
 
