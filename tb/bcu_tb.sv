@@ -41,6 +41,8 @@ module bcu_tb;
 
   string test_name = "workload";
   string case_name = "";
+  string loaded_name = "";
+  bit long_pass = 1'b0;
   int seed = 1;
   real clk_period = 1.0;
   real reg_half = 2.5;
@@ -231,6 +233,7 @@ module bcu_tb;
     int in_count;
     int out_count;
     base = {"tests/cases/", name};
+    loaded_name = name;
     check_file({base, ".meta.hex"});
     check_file({base, ".regs.hex"});
     check_file({base, ".in.hex"});
@@ -334,6 +337,7 @@ module bcu_tb;
 
   // operation scoreboard
   bit op_armed = 1'b0;
+  bit op_open = 1'b0;
   bit hold_last = 1'b0;
   int op_k = 1;
   int op_nt = 1;
@@ -364,6 +368,7 @@ module bcu_tb;
   logic s_ntt_ready = 1'b0;
   logic [255:0] s_ntt_data = '0;
   bit s_op_armed = 1'b0;
+  bit s_op_open = 1'b0;
   logic p_rst_n = 1'b1;
   logic p_ntt_valid = 1'b0;
   logic p_ntt_ready = 1'b0;
@@ -378,6 +383,7 @@ module bcu_tb;
     s_ntt_ready = ntt_ready;
     s_ntt_data = ntt_data;
     s_op_armed = op_armed;
+    s_op_open = op_open;
   end
 
   task automatic check_output_beat();
@@ -412,7 +418,7 @@ module bcu_tb;
       if ($isunknown({s_sp_ready, s_ntt_valid})) fail("sp_ready or ntt_valid unknown after reset");
       if (!s_rst_n && s_sp_ready) fail("sp_ready high at a clk edge while rst_n is low");
       if (!s_rst_n && s_ntt_valid) fail("ntt_valid high at a clk edge while rst_n is low");
-      if (s_rst_n && s_sp_ready && !input_due) fail($sformatf("sp_ready high with no input beat due (operation %s, %0d of %0d beats taken)", s_op_armed ? "running" : "not started or reset", in_ptr, in_total));
+      if (s_rst_n && s_sp_ready && !input_due && !(s_op_armed && s_op_open)) fail($sformatf("sp_ready high with no input beat due (operation %s, %0d of %0d beats taken)", s_op_armed ? "running" : "not started or reset", in_ptr, in_total));
       if (s_rst_n && s_ntt_valid && !output_due) fail($sformatf("ntt_valid high with no output beat due (operation %s, %0d of %0d beats taken)", s_op_armed ? "running" : "not started or reset", out_ptr, out_total));
       if (p_rst_n && s_rst_n && p_ntt_valid && !p_ntt_ready && !(s_ntt_valid && s_ntt_data === p_ntt_data)) begin
         fail($sformatf("output beat %0d: ntt_valid or ntt_data changed before the beat was taken", out_ptr));
@@ -474,7 +480,7 @@ module bcu_tb;
       sp_valid = 1'b1;
       sp_data = case_in[in_ptr];
       drive_index = in_ptr;
-    end else if (in_ptr >= in_total && random_below(4) != 0) begin
+    end else if (in_ptr >= in_total && !op_open && random_below(4) != 0) begin
       sp_valid = 1'b1;
       sp_data = random_beat();
       drive_index = -1;
@@ -499,6 +505,8 @@ module bcu_tb;
 
   // register port edge sample
   int unsigned reg_edge_index = 0;
+  int unsigned core_rise_index = 0;
+  real core_window_end = -1.0e9;
   real reg_edge_time [0:3] = '{0.0, 0.0, 0.0, 0.0};
   real reg_rise_time = 0.0;
   logic r_ack = 1'b0;
@@ -517,6 +525,7 @@ module bcu_tb;
   always @(posedge reg_clk) begin
     reg_edge_index++;
     reg_edge_time[reg_edge_index % 4] = $realtime;
+    if (reg_edge_index == core_rise_index + 3) core_window_end = $realtime;
     reg_rise_time = $realtime;
     r_ack = reg_ack;
     r_err = reg_err;
@@ -588,13 +597,17 @@ module bcu_tb;
     fall = $realtime;
     core_fall_time = fall;
     core_rise_time = 1.0e9;
+    core_window_end = 1.0e9;
+    core_rise_index = '1 - 8;
     core_fall_index = reg_edge_index;
     op_armed = 1'b0;
+    op_open = 1'b0;
     checks_on = 1'b1;
     #(low_time);
     wait_safe();
     rst_n = 1'b1;
     core_rise_time = $realtime;
+    core_rise_index = reg_edge_index;
     if (core_rise_time - fall < core_reset_min() - 0.001) fail("bench: core reset shorter than its minimum");
   endtask
 
@@ -612,6 +625,7 @@ module bcu_tb;
   task automatic forget_reset();
     core_fall_time = 1.0e12;
     core_rise_time = -1.0e9;
+    core_window_end = -1.0e9;
   endtask
 
   task automatic wait_core_out();
@@ -755,20 +769,21 @@ module bcu_tb;
   endtask
 
   // answer of the last access against the last core reset
+  bit answer_late = 1'b0;
+
   task automatic check_reset_answer(input string label, input bit is_read, input logic [31:0] before_value, input logic [31:0] after_value,
                                     input logic [31:0] rdata, input bit err, output int kind);
-    real out_time;
     int unsigned edges;
     bit may_refuse;
     bit must_refuse;
     bit after_state;
-    out_time = core_rise_time + 8.0 * clk_period;
     may_refuse = 1'b0;
     must_refuse = 1'b0;
     after_state = 1'b0;
+    answer_late = last_raise_time >= core_window_end;
     if (core_fall_time > last_ack_time) begin
       after_state = 1'b0;
-    end else if (last_raise_time >= out_time) begin
+    end else if (last_raise_time >= core_window_end) begin
       after_state = 1'b1;
     end else if (last_raise_time >= core_rise_time) begin
       after_state = 1'b1;
@@ -828,6 +843,7 @@ module bcu_tb;
     out_total = blocks * 8 * case_nt;
     in_ptr = 0;
     out_ptr = 0;
+    op_open = 1'b0;
     for (int i = 0; i < MAX_BLOCKS; i++) block_first[i] = 0;
   endtask
 
@@ -902,7 +918,8 @@ module bcu_tb;
     int latency;
     int fill;
     bound = period_bound(op_k, op_nt);
-    mac_binds = mac_bound(op_k, op_nt) == bound;
+    mac_binds = (mac_bound(op_k, op_nt) > input_bound(op_k) && mac_bound(op_k, op_nt) > reducer_bound(op_k, op_nt)) ||
+                (op_k == 1 && op_nt >= 2);
     if (op_blocks < 3) fatal("period: at least three blocks are needed");
     shortest = 1 << 30;
     longest = 0;
@@ -967,25 +984,120 @@ module bcu_tb;
       end
     end
     $display("banks: %0d words written, %0d repeated addresses or values", bank_writes, repeats);
-    if (bank_writes != 512 || repeats != 0) fail($sformatf("case %s must write all 512 bank words, distinct apart from the factor high words", case_name));
+    if (bank_writes != 512 || repeats != 0) fail($sformatf("case %s must write all 512 bank words, distinct apart from the factor high words", loaded_name));
   endtask
 
-  // test: sustained streams with period check, then a stalled pass
-  task automatic test_stream(input bit print_poly, input bit stalled_pass);
-    power_up();
-    load_case(case_name);
-    if (case_name == "full") check_banks_distinct();
-    program_case();
-    buses_free();
-    start_op(case_blocks, "sustained");
-    wait_done(4, "sustained");
-    check_timing(print_poly);
-    if (stalled_pass) begin
-      set_pattern(PATTERN_VALID, PATTERN_RANDOM, 70, 1, 1, 1, 1);
-      set_pattern(PATTERN_READY, PATTERN_RUNS, 100, 1, 40, 1, 60);
-      start_op(case_blocks, "stalled");
-      wait_done(10, "stalled");
+  // the first targets of a case, run with a smaller n_t on the same banks
+  task automatic narrow_case(input int nt);
+    int out_count;
+    if (nt < 1 || nt > case_nt) fatal($sformatf("cannot narrow case %s from %0d to %0d targets", loaded_name, case_nt, nt));
+    out_count = case_blocks * 8 * nt;
+    for (int b = 0; b < case_blocks; b++) begin
+      for (int beat = 0; beat < 8 * nt; beat++) case_out[b * 8 * nt + beat] = case_out[b * 8 * case_nt + beat];
     end
+    for (int i = out_count; i < CASE_BEATS; i++) case_out[i] = '1;
+    case_nt = nt;
+    case_operation = {18'h0, 6'(nt), 4'h0, 4'(case_k)};
+    for (int i = 0; i < case_write_count; i++) begin
+      if (case_writes[i][47:32] == ADDR_OPERATION) case_writes[i][31:0] = case_operation;
+    end
+    $display("case %s narrowed to n_t %0d: %0d output beats, period bound %0d", loaded_name, nt, out_count, period_bound(case_k, nt));
+  endtask
+
+  // test: sustained streams with period check, then a stalled pass, for each
+  // entry of the case list (name, or name:n_t for its first n_t targets)
+  task automatic test_stream(input bit print_poly, input bit stalled_pass);
+    string names [$];
+    int targets [$];
+    string loaded;
+    string entry;
+    int start;
+    int colon;
+    int nt;
+
+    start = 0;
+    for (int i = 0; i <= case_name.len(); i++) begin
+      if (i == case_name.len() || case_name[i] == ",") begin
+        entry = case_name.substr(start, i - 1);
+        colon = -1;
+        for (int j = 0; j < entry.len(); j++) if (entry[j] == ":") colon = j;
+        if (colon < 0) begin
+          names.push_back(entry);
+          targets.push_back(0);
+        end else begin
+          names.push_back(entry.substr(0, colon - 1));
+          targets.push_back(entry.substr(colon + 1, entry.len() - 1).atoi());
+        end
+        start = i + 1;
+      end
+    end
+
+    power_up();
+    loaded = "";
+    foreach (names[phase]) begin
+      load_case(names[phase]);
+      if (names[phase] == "full") check_banks_distinct();
+      nt = targets[phase];
+      if (nt != 0) narrow_case(nt);
+      if (names[phase] == loaded) program_operation();
+      else program_case();
+      loaded = names[phase];
+      buses_free();
+      start_op(case_blocks, "sustained");
+      wait_done(4, "sustained");
+      check_timing(print_poly && phase == 0);
+      if (stalled_pass) begin
+        set_pattern(PATTERN_VALID, PATTERN_RANDOM, 70, 1, 1, 1, 1);
+        set_pattern(PATTERN_READY, PATTERN_RUNS, 100, 1, 40, 1, 60);
+        start_op(case_blocks, "stalled");
+        wait_done(10, "stalled");
+      end
+    end
+    if (long_pass) test_long();
+  endtask
+
+  // operations longer than the case, fed with the case's blocks and then
+  // ended by a core reset. Each block count has one high bit set, so that
+  // a wrong bit in a block counter shows within the first blocks.
+  task automatic test_long();
+    logic [31:0] rdata;
+    logic [31:0] blocks_value;
+    bit err;
+    bit answered;
+    string label;
+    int count;
+    count = 0;
+    for (int position = 4; position <= 16; position++) begin
+      blocks_value = (position == 16) ? 32'h0000_FFFF : (32'h1 << position) | 32'h1;
+      if (blocks_value <= 32'(case_blocks)) continue;
+      count++;
+      label = $sformatf("operation of %0d blocks", blocks_value);
+      program_operation();
+      expect_write(ADDR_BLOCKS, blocks_value, 1'b0, label);
+      if (position % 2 == 0) begin
+        buses_free();
+      end else begin
+        set_pattern(PATTERN_VALID, PATTERN_RANDOM, 80, 1, 1, 1, 1);
+        set_pattern(PATTERN_READY, PATTERN_RANDOM, 80, 1, 1, 1, 1);
+      end
+      prepare_op(case_blocks);
+      op_open = 1'b1;
+      reg_access(1'b1, ADDR_CONTROL, 32'h1, 1'b0, 1'b1, rdata, err, answered);
+      if (err) fail($sformatf("%s: START refused", label));
+      wait_outputs(4 * op_cycle_estimate(), label);
+      repeat (100) @(posedge clk);
+      expect_status(STATUS_BUSY, {label, " after the case's blocks"});
+      core_reset(core_reset_min());
+      wait_core_out();
+      expect_read(ADDR_BLOCKS, 32'h1, {label, ", BLOCKS after the reset"});
+      expect_status(32'h0, {label, ", STATUS after the reset"});
+    end
+    $display("long operations: %0d block counts up to 65535, the first %0d blocks checked in each", count, case_blocks);
+
+    program_operation();
+    buses_free();
+    start_op(case_blocks, "operation after the long ones");
+    wait_done(4, "operation after the long ones");
   endtask
 
   // test: back-pressure on both buses
@@ -1130,6 +1242,17 @@ module bcu_tb;
     start_op(case_blocks, "START with data waiting");
     expect_status(STATUS_BUSY, "STATUS after START");
 
+    // out of range and busy at once
+    expect_write(ADDR_OPERATION, 32'h0000_2509, 1'b1, "OPERATION k 9, n_t 37 while busy");
+    expect_read(ADDR_ERROR, WRITE_BUSY | BAD_VALUE, "ERROR after a bad OPERATION while busy");
+    expect_write(ADDR_ERROR, WRITE_BUSY | BAD_VALUE, 1'b0, "ERROR clear while busy");
+    expect_write(ADDR_BLOCKS, 32'h0000_0000, 1'b1, "BLOCKS 0 while busy");
+    expect_read(ADDR_ERROR, WRITE_BUSY | BAD_VALUE, "ERROR after BLOCKS 0 while busy");
+    expect_write(ADDR_ERROR, WRITE_BUSY | BAD_VALUE, 1'b0, "ERROR clear while busy");
+    expect_read(ADDR_OPERATION, case_operation, "OPERATION after a bad write while busy");
+    expect_read(ADDR_BLOCKS, case_block_count, "BLOCKS after a bad write while busy");
+    expect_read(ADDR_ERROR, 32'h0, "ERROR after the clears");
+
     // refused writes while busy
     expect_write(ADDR_BANK0, 32'h0FFF_FFFF, 1'b1, "BANK0 word 0 while busy");
     expect_write(ADDR_BANK1 + 16'd144, 32'h0ABC_DEF1, 1'b1, "BANK1 word 144 while busy");
@@ -1208,6 +1331,8 @@ module bcu_tb;
     bit answered;
     int kind;
     int counts [0:2];
+    int late;
+    int tries;
     real offset;
     real start_offset;
     int steps;
@@ -1291,11 +1416,13 @@ module bcu_tb;
     end
     $display("reset over a START: %0d answered before, %0d after, %0d refused", counts[0], counts[1], counts[2]);
 
-    // an access raised in the first reg_clk cycle after rst_n rises
+    // an access raised in the first reg_clk cycles after rst_n rises, inside and beyond the three-edge window
     counts = '{0, 0, 0};
-    for (int i = 0; i < 32; i++) begin
+    late = 0;
+    tries = 48;
+    for (int i = 0; i < tries; i++) begin
       core_reset(core_reset_min());
-      #(random_real(0.02, reg_period));
+      #(random_real(0.02, 4.5 * reg_period));
       case (i % 4)
         0: begin
           reg_access(1'b0, ADDR_ID, random32(), 1'b1, 1'b0, rdata, err, answered);
@@ -1326,10 +1453,12 @@ module bcu_tb;
         end
       endcase
       counts[kind]++;
+      if (answer_late) late++;
       wait_core_out();
       expect_read(ADDR_ERROR, 32'h0, "ERROR after an access at the reset's end");
     end
-    $display("access at the end of a reset: %0d normal, %0d refused", counts[1], counts[2]);
+    $display("access at the end of a reset: %0d normal, %0d refused, %0d raised after the window", counts[1], counts[2], late);
+    if (late == 0 || late == tries) fail("the accesses after a reset did not fall on both sides of the three-edge window");
 
     // back-to-back reads with a reset somewhere in the stream
     for (int round = 0; round < 6; round++) begin
@@ -1564,6 +1693,7 @@ module bcu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_name)) case_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    long_pass = $test$plusargs("long");
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
     random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     for (int i = 0; i < 8; i++) void'(random32());
