@@ -8,7 +8,9 @@ product. It is built in ASAP7 for 1.0 GHz at the slow corner as eight
 identical hardened tiles (`bcu_tile`, six 256x32 SRAMs each) and a top level
 (`bcu_top`) with the register port, sequencer, broadcast path and bus slices.
 
-![placed strip](doc/images/bcu_top_place.png)
+![routed tile](doc/images/bcu_tile_route.png)
+
+The routed tile (107 x 140 um): residue buffer SRAMs at the west and east edges, the two constant banks back to back in the centre. The placed strip is in [doc/images/bcu_top_place.png](doc/images/bcu_top_place.png).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); integration notes are in
