@@ -68,3 +68,13 @@ fast corner. Area is standard-cell area without the macros.
      - --
      - 2,315
      - `r03_placement.rst`
+   * - r04
+     - tile
+     - routed, GDS, sign-off (layout, timing, decks)
+     - +62.7
+     - 0
+     - -0.3 (FF)
+     - none
+     - 0
+     - 6,445
+     - `r04_tile_first_signoff.rst`
