@@ -640,7 +640,10 @@ module bcu_tb;
   real last_ack_time = 0.0;
   int unsigned last_ack_index = 0;
 
+  bit reg_late = 1'b0;
+
   function automatic real reg_input_delay();
+    if (reg_late && random_below(2) == 0) return 2.25;
     return random_real(0.02, 2.25);
   endfunction
 
@@ -1319,6 +1322,62 @@ module bcu_tb;
         default: expect_read(ADDR_BLOCKS, case_block_count, "back-to-back BLOCKS");
       endcase
     end
+
+    slow_clock_reads();
+  endtask
+
+  // back-to-back reads with clk as slow as reg_clk
+  task automatic slow_clock_reads();
+    real saved_clk_period;
+    real saved_reg_half;
+    logic [31:0] operation_value;
+    logic [31:0] blocks_value;
+    int address;
+    int previous;
+    saved_clk_period = clk_period;
+    saved_reg_half = reg_half;
+
+    // scan shift rates, reg_clk a little off 10 ns so that its phase sweeps clk
+    @(posedge clk);
+    clk_period = 10.0;
+    reg_half = 5.0 + 0.0011 * real'(1 + random_below(4));
+    reg_period = 2.0 * reg_half;
+    repeat (4) @(posedge reg_clk);
+    reg_late = 1'b1;
+
+    operation_value = case_operation;
+    blocks_value = case_block_count;
+    previous = 0;
+    for (int i = 0; i < 320; i++) begin
+      if (random_below(8) == 0) begin
+        if (random_below(2) == 0) begin
+          operation_value = {18'h0, 6'(random_range(1, 36)), 4'h0, 4'(random_range(1, 8))};
+          expect_write(ADDR_OPERATION, operation_value, 1'b0, "slow clk OPERATION write");
+        end else begin
+          blocks_value = 32'(random_range(1, 65535));
+          expect_write(ADDR_BLOCKS, blocks_value, 1'b0, "slow clk BLOCKS write");
+        end
+        previous = 3;
+      end
+
+      // never the same register twice in a row
+      address = previous == 3 ? random_below(3) : (previous + random_range(1, 2)) % 3;
+      case (address)
+        0: expect_read(ADDR_ID, ID_VALUE, "slow clk ID");
+        1: expect_read(ADDR_OPERATION, operation_value, "slow clk OPERATION");
+        default: expect_read(ADDR_BLOCKS, blocks_value, "slow clk BLOCKS");
+      endcase
+      previous = address;
+    end
+    expect_read(ADDR_ERROR, 32'h0, "ERROR after the slow clk reads");
+
+    reg_late = 1'b0;
+    @(posedge clk);
+    clk_period = saved_clk_period;
+    reg_half = saved_reg_half;
+    reg_period = 2.0 * reg_half;
+    repeat (4) @(posedge reg_clk);
+    expect_read(ADDR_ID, ID_VALUE, "ID with clk restored");
   endtask
 
   // test: core reset across register accesses
@@ -1710,7 +1769,7 @@ module bcu_tb;
     end
     if (test_name == "regreset") watchdog_ns = 250000.0;
     else if (test_name == "resets") watchdog_ns = 200000.0;
-    else if (test_name == "backpressure") watchdog_ns = 150000.0;
+    else if (test_name == "backpressure" || test_name == "registers") watchdog_ns = 150000.0;
     else watchdog_ns = 100000.0;
     $display("test %s, case %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns at phase %0.3f ns", test_name, case_name, seed, clk_period, reg_period, reg_phase);
     clocks_on = 1'b1;
