@@ -45,3 +45,15 @@ input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# scan flops, chains and their ports come from the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps each plain flop for a scan flop at the floorplan and stitches the chains after global placement"
+
+# power over the sustained stream of the workload run, from its first input beat to its last result
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

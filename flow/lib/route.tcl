@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] open.tcl]
+source $repo/flow/lib/report.tcl
+source $repo/flow/lib/timing.tcl
+set ::clock_tree_built 1
+open_stage $build/4_cts.odb
+set_propagated_clock [all_clocks]
+
+# global route, which stops on any overflow
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_stage 5_1_global_route
+
+# repair with routed parasitics, then the moved cells' nets again
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_timing_stage 5_1_repair
+
+# detailed route
+detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_db $build/5_2_route.odb
+
+# every row filled with the kit's filler cells, each Vt beside its own kind, which add nothing above M1
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement
+global_connect
+write_db $build/5_route.odb
+
+set markers 0
+if {[file exists $build/reports/5_route_drc.rpt]} {
+  set report [open $build/reports/5_route_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "route: $markers markers from the router"
+if {$markers > 0} {
+  error "the routed layout has $markers markers"
+}
