@@ -52,6 +52,16 @@ Interface      Budget outside the unit
 Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to see
 5 fF.
 
+Power
+-----
+
+The unit's supply pins are its M7 straps, 0.544 um wide every 10.8 um,
+alternating VDD and VSS along the strip. The IR-drop analysis assumes that the
+chip's grid feeds them where its M8 straps cross, with M8 straps every 20 um
+across the strip's height (eight rows of via points, at y = 6 + 20k um). A
+coarser feed raises the top's share of the drop, whose limit is 1.5% of the
+supply (the tile's own 1.0% comes on top).
+
 Views
 -----
 
