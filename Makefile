@@ -115,3 +115,21 @@ final-top: route-top final-tile
 signoff: views-tile final-top
 	signoff run signoff/bcu_tile.toml -j $(THREADS) --out build/so_tile_full
 	signoff run signoff/bcu_top.toml -j $(THREADS) --out build/so_top_full
+	$(MAKE) own-checks
+
+TILE_SO := build/so_tile_full
+TOP_SO := build/so_top_full
+
+.PHONY: own-checks
+own-checks:
+	python3 scripts/four_state.py
+	python3 scripts/four_state.py --netlist $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v
+	python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk
+	python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top
+	for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_SO)/layout/final.v TILE_NETLIST=$(TILE_SO)/layout/final.v \
+	  TOP_SPEF=$(TOP_SO)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SO)/parasitics/$$corner.spef \
+	  TOP_REPORT=$(TOP_SO)/report.json TILE_REPORT=$(TILE_SO)/report.json \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || exit 1; done; done
+	python3 scripts/targets.py --tile-db build/bcu_tile/6_final.odb --top-db build/bcu_top/6_final.odb \
+	  --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json

@@ -19,34 +19,46 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench and reference model are
-complete for the base revision, and both levels are placed. Clock trees,
-routing, GDS, the views and the full sign-off runs are not done yet, nor is
-the round-to-nearest revision.
+The design is **not signed off**. Closed: the specification, the reference
+model, the full-size RTL and its testbench (all twelve runs pass, 100% line
+and branch coverage, 49 of 50 mutants caught in the top-level draw), the
+constraints, and placement of both levels with positive slack. The tile is
+routed to GDS. Open: the tile's own mutant draw (25 of 30 caught, listed in
+`signoff/pending`), the rebuilt tile's sign-off, the top's clock tree, routing
+and GDS, the full sign-off runs of both levels, IR drop, flat timing on the
+routed netlists, and the round-to-nearest revision.
 
 Figures below come from commit `FIGURES_COMMIT` and the runs named in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.000 ns | placed WNS +66.0 ps tile, +6.4 ps top (global route estimate) | r03 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC | |
-| register port | 200 MHz, 2.25 ns each way | in the SDC, placed timing met | r03 |
-| scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC, placed timing met | r03 |
-| outline | about 6:1 | 913 x 152 um, 6.0:1 | r03 |
-| tile utilization | 52% | 50.7% placed (107.1 x 140.1 um) | r03 |
+| core clock, SS 0.63 V 100 C, OCV | 1.000 ns | tile routed: setup +62.7 ps in sign-off; top placed: +15.7 ps (ideal clocks) | r04, r03 |
+| hold, FF, 8 ps uncertainty | no negative slack | tile routed: -0.3 ps on one scan path (fixed, rebuilding) | r04 |
+| register port | 200 MHz, 2.25 ns each way | in the SDC; placed timing met | r03 |
+| scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; placed timing met | r03 |
+| outline | about 6:1 | 913.8 x 152.0 um, 6.01:1 | r03 |
+| tile utilization | 52% | 52.0% at the floorplan, 50.8% placed (tile 107.1 x 140.1 um) | r03 |
 | channels between tiles | at most 12 um | 6.05 um | r03 |
-| routing layers | tile M6, top M7 | set in the flow; not routed yet | |
-| SLVT share | at most 28% of cells | 0.0% tile, 0.0% top (placed) | r03 |
-| static IR drop | 2.5% per rail (tile 1.0 + top 1.5) | not run | |
-| latency, final accumulate to `ntt_data` | at most 13 cycles | 10 (RTL assertions on every residue) | bench |
+| routing layers | tile M6, top M7 | tile routed within M6 (sign-off routing check); top not routed | r04 |
+| SLVT share | at most 28% of cells | 0% tile, 5 cells top | r03 |
+| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | not measured yet | |
+| latency, final accumulate to `ntt_data` | at most 13 cycles | 10, asserted in the RTL on every residue | bench |
 | throughput, 2^16 coefficients, k = 4, n_t = 24 | at most 600,000 cycles | 589,948 | bench `test=workload` |
-| cells | 26,000 a tile, 14,000 top (planned) | 46,975 a tile, 14,360 top at synthesis | r01 |
+| cells | 26,000 a tile, 14,000 top (planned) | 46,981 a tile, 14,368 top at synthesis | r01 |
 
 The tile is larger than planned because its four 28x28 multipliers and the
-Barrett reducer's 33x33 estimate take about 30,000 cells as mapped here. The
+Barrett reducer's 33x33 estimate take about 25,000 cells as mapped here. The
 lane count stays at two, which the throughput target needs, and the outline
-was sized from the synthesized area at 52% utilization.
+was sized from the synthesized area at 52% utilization, which makes the strip
+152 um high instead of the 115 um first assumed.
+
+Known weaknesses: where the MAC and reducer bounds tie, at (k, n_t) = (2, 3),
+(3, 4) and (5, 3), the block period is up to 8 cycles over the bound, within
+the interface's allowance of 24 but not exact; the (5, 3) tie is not
+simulated. The bench cannot tell apart a register port that lacks only the
+`reg_ack` guard on the response level, because the idle-state guard alone
+already refuses a stale response.
 
 ## Tools
 
@@ -59,9 +71,9 @@ the design off. The ASAP7 platform is read in place from `$FLOW_HOME`.
 
 | Command | Does |
 |---|---|
-| `make test` | the checks run on every change: model tests, `signoff` lock, design, bench and mutants at both levels, the tile flow through global placement with its floorplan targets, and `signoff --early` at both levels |
+| `make test` | the checks run on every change (CI): model tests, `signoff` lock, design, bench and mutants at both levels, the tile flow through placement with its floorplan targets, and `signoff --early` at both levels |
 | `make place` | synthesis, floorplan, power grid, scan and placement of both levels |
-| `make signoff` | every level to GDS and the full sign-off with the project's own scripts |
+| `make signoff` | every level to GDS, the full sign-off at both levels, then the project's own scripts (four-state reset, scan shift, flat timing, targets) |
 
 Test inputs written by the project are in `tests/cases/` (made by
 `model/make_cases.py`).
