@@ -36,10 +36,14 @@ CASES = [
     Case("small", 2, 5, 4, seed=107, band="bottom", stress=True),
     Case("tiny", 1, 2, 2, seed=108),
     Case("round_small", 2, 5, 4, seed=109, round_enable=True, band="bottom", stress=True),
+    Case("edge", 8, 2, 3, seed=110, band="edge"),
 ]
 
 
 def make_case_constants(case, rng):
+    if case.band == "edge":
+        return edge_constants(case, rng)
+
     # at the top of the range the estimate is at most one short for k = 3,
     # so the near case can only raise the share of single corrections
     if case.band == "top":
@@ -54,6 +58,38 @@ def make_case_constants(case, rng):
             case.k, case.n_t, rng, high=model.MODULUS_LOW + BAND, accept=large_loss
         )
     return model.make_constants(case.k, case.n_t, rng)
+
+
+def edge_constants(case, rng):
+    # q_0 is the smallest prime above 2^27 for which a prime p_0 puts W[0][0]
+    # between 2^27 and q_0. The unit input x = P_0 then has a target sum just
+    # under q_0, whose quotient estimate is 0 by a margin of about 2,900 in
+    # 2^33, and a quotient one too high is never corrected.
+    target = model.MODULUS_LOW
+    candidates = []
+    while not candidates:
+        target += 1
+        if not model.is_prime(target):
+            continue
+        for distance in range(1, target - model.MODULUS_LOW):
+            inverse = pow(target - distance, -1, target)
+            for source in (inverse, inverse + target):
+                if model.MODULUS_LOW < source < model.MODULUS_HIGH and model.is_prime(source):
+                    candidates.append(source)
+    first = rng.choice(candidates)
+
+    others = model.choose_moduli(case.k + case.n_t - 1, rng, exclude=(first, target))
+    sources = [first] + others[:case.k - 1]
+    targets = [target] + others[case.k:]
+    init = [rng.randrange(modulus) for modulus in targets]
+    return model.Constants(sources, others[case.k - 1], targets, init)
+
+
+def unit_values(constants):
+    # x = P_i gives y_i = 1, every other y zero and alpha zero, so each target
+    # sum is one matrix word
+    whole = constants.source_product
+    return [whole // prime for prime in constants.sources]
 
 
 def large_loss(modulus):
@@ -147,6 +183,8 @@ def block_values(case, constants, rng):
     else:
         values = model.random_values(constants, count, rng)
     edges = edge_values(constants)
+    if case.band == "edge":
+        edges += unit_values(constants)
     values[:len(edges)] = edges
     return [values[start:start + model.BLOCK_SIZE] for start in range(0, count, model.BLOCK_SIZE)]
 
