@@ -57,3 +57,14 @@ reason = "the flow swaps each plain flop for a scan flop at the floorplan and st
 [power]
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# residues are 28 bits in 32-bit words
+[[allow]]
+what = "constant_output"
+names = ["out_data[28]", "out_data[29]", "out_data[30]", "out_data[31]"]
+reason = "a residue travels in a 32-bit word whose bits 31:28 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[28]", "in_data[29]", "in_data[30]", "in_data[31]"]
+reason = "input residues are canonical 28-bit values; bits 31:28 of the word are ignored"
