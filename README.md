@@ -27,7 +27,7 @@ slack. The tile is routed to GDS. Open: the rebuilt tile's sign-off, the top's c
 and GDS, the full sign-off runs of both levels, IR drop, flat timing on the
 routed netlists, and the round-to-nearest revision.
 
-Figures below come from commit `FIGURES_COMMIT` and the runs named in
+Figures below come from commit `b16195a` (RTL, bench and flow as of that commit; the placement figures r03 were made from the same RTL) and the runs named in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
