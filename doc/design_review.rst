@@ -92,7 +92,12 @@ C2.
      - high
      - ``reg_ack`` falls only when ``reg_req`` is low and the synchronized
        response level is low; a new request is taken only while it is low.
-     - bench run ``test=regreset`` (back-to-back reads of different values)
+     - bench run ``test=registers``, slow-clock phase: 320 back-to-back reads
+       of registers with different values with both clocks near 10 ns and
+       2.25 ns requester delay; a port without the response-level guards
+       fails it. A port missing only the ``reg_ack`` guard answers correctly
+       (the idle-state guard refuses a stale response), so no port-level
+       test separates it.
    * - C2
      - The asserting edge of ``rst_n`` enters running ``reg_clk`` logic
        without a synchronizer, so flops can disagree on whether the access
