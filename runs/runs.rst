@@ -78,3 +78,13 @@ fast corner. Area is standard-cell area without the macros.
      - 0
      - 6,445
      - `r04_tile_first_signoff.rst`
+   * - r05
+     - tile
+     - routed, GDS, sign-off in progress
+     - +58.9
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0 (router)
+     - 6,445 (r04)
+     - `r05_tile_signoff.rst`

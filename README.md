@@ -23,7 +23,7 @@ The design is **not signed off**. Closed: the specification, the reference
 model, the full-size RTL and its testbench (all twelve runs pass, 100% line
 and branch coverage, mutants caught 30 of 30 in the top-level draw and 27 of
 30 in the tile's), the constraints, and placement of both levels with positive
-slack. The tile is routed to GDS. Open: the rebuilt tile's sign-off, the top's clock tree, routing
+slack. The tile is routed to GDS, and its sign-off passes every check judged so far (timing, layout, LVS, equivalence, crossings, power; run r05). Open: the rest of the tile's sign-off run (IR, DRC, gate simulation, RTL match), the top's clock tree, routing
 and GDS, the full sign-off runs of both levels, IR drop, flat timing on the
 routed netlists, and the round-to-nearest revision.
 
@@ -32,8 +32,8 @@ Figures below come from commit `b16195a` (RTL, bench and flow as of that commit;
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.000 ns | tile routed: setup +62.7 ps in sign-off; top placed: +15.7 ps (ideal clocks) | r04, r03 |
-| hold, FF, 8 ps uncertainty | no negative slack | tile routed: -0.3 ps on one scan path (fixed, rebuilding) | r04 |
+| core clock, SS 0.63 V 100 C, OCV | 1.000 ns | tile routed: setup +58.9 ps in sign-off (slack check passes); top placed: +15.7 ps (ideal clocks) | r05, r03 |
+| hold, FF, 8 ps uncertainty | no negative slack | tile routed: +9.1 ps in sign-off | r05 |
 | register port | 200 MHz, 2.25 ns each way | in the SDC; placed timing met | r03 |
 | scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; placed timing met | r03 |
 | outline | about 6:1 | 913.8 x 152.0 um, 6.01:1 | r03 |
