@@ -23,7 +23,7 @@ The design is **not signed off**. Closed: the specification, the reference
 model, the full-size RTL and its testbench (all twelve runs pass, 100% line
 and branch coverage, mutants caught 30 of 30 in the top-level draw and 27 of
 30 in the tile's), the constraints, and placement of both levels with positive
-slack. The tile is routed to GDS, and its sign-off passes every check judged so far (timing, layout, LVS, equivalence, crossings, power; run r05). Open: the rest of the tile's sign-off run (IR, DRC, gate simulation, RTL match), the top's clock tree, routing
+slack. The tile is routed to GDS, and its sign-off passes the checks judged so far (timing, layout, LVS, equivalence, crossings, power; run r05) but structure, whose four constant residue bits are now listed with their reason. Open: the rest of the tile's sign-off run (IR, DRC, gate simulation, RTL match), the top's clock tree, routing
 and GDS, the full sign-off runs of both levels, IR drop, flat timing on the
 routed netlists, and the round-to-nearest revision.
 
