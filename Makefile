@@ -89,7 +89,7 @@ TILE_VIEW := DESIGN=bcu_tile THREADS=$(THREADS)
 .PHONY: cts-tile route-tile final-tile views-tile cts-top route-top final-top signoff
 
 cts-tile: place-tile
-	$(call stage,build/bcu_tile/4_cts.odb,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/clock.tcl,build/bcu_tile/logs/4_cts.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
+	$(call stage,build/bcu_tile/4_cts.odb,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/clock.tcl,build/bcu_tile/logs/4_cts.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
 
 route-tile: cts-tile
 	$(call stage,build/bcu_tile/5_route.odb,build/bcu_tile/4_cts.odb $(BACKEND_SCRIPTS) $(LIB)/route.tcl flow/bcu_tile/setup.tcl,build/bcu_tile/logs/5_route.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/route.tcl)
@@ -103,7 +103,7 @@ views-tile: final-tile abstract-tile
 	$(call stage,build/bcu_tile/bcu_tile_FF.spef,build/bcu_tile/6_final.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl,build/bcu_tile/logs/views.log,$(TILE_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
 
 cts-top: views-tile place-top
-	$(call stage,build/bcu_top/4_cts.odb,build/bcu_top/3_place.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl flow/bcu_top/setup.tcl flow/bcu_top/clock.tcl,build/bcu_top/logs/4_cts.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
+	$(call stage,build/bcu_top/4_cts.odb,build/bcu_top/3_place.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl flow/bcu_top/setup.tcl flow/bcu_top/clock.tcl,build/bcu_top/logs/4_cts.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
 
 route-top: cts-top
 	$(call stage,build/bcu_top/5_route.odb,build/bcu_top/4_cts.odb $(BACKEND_SCRIPTS) $(LIB)/route.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_route.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/route.tcl)
@@ -116,6 +116,11 @@ signoff: views-tile final-top
 	signoff run signoff/bcu_tile.toml -j $(THREADS) --out build/so_tile_full
 	signoff run signoff/bcu_top.toml -j $(THREADS) --out build/so_top_full
 	$(MAKE) own-checks
+
+# the top's IR source points, on its M7 straps where the chip's M8 straps cross them
+.PHONY: power-sources
+power-sources: final-top
+	$(OPENROAD) scripts/power_sources.tcl
 
 TILE_SO := build/so_tile_full
 TOP_SO := build/so_top_full

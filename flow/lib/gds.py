@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -21,7 +22,7 @@ args = parser.parse_args()
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()

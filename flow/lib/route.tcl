@@ -5,6 +5,14 @@ set ::clock_tree_built 1
 open_stage $build/4_cts.odb
 set_propagated_clock [all_clocks]
 
+# Hold is repaired on placement parasitics, with a margin for the routed wires, since
+# each buffer that repair inserts on global-route parasitics reroutes its nets, which
+# took the top half an hour for its first 40 of 3,050 endpoints.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 40 -max_buffer_percent 30
+detailed_placement
+
 # global route, which stops on any overflow
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
@@ -12,10 +20,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/5
 estimate_parasitics -global_routing
 report_timing_stage 5_1_global_route
 
-# repair with routed parasitics, then the moved cells' nets again
-repair_design -slew_margin 10 -cap_margin 10
+# setup with routed parasitics, then the moved cells' nets again
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 20 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
