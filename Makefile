@@ -70,10 +70,10 @@ test-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 test-tile:
-	signoff run signoff/bcu_tile.toml --only lock,design,bench,mutants -j 4 --out $(CI)/bcu_tile
+	signoff run signoff/bcu_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/bcu_tile
 
 test-top:
-	signoff run signoff/bcu_top.toml --only lock,design,bench,mutants -j 4 --out $(CI)/bcu_top
+	signoff run signoff/bcu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/bcu_top
 
 test-flow: place-tile synth-top
 	DESIGN=bcu_tile $(OPENROAD) $(LIB)/check_targets.tcl
@@ -124,17 +124,19 @@ power-sources: final-top
 
 TILE_SO := build/so_tile_full
 TOP_SO := build/so_top_full
+CHECKS := build/checks
 
 .PHONY: own-checks
 own-checks:
-	python3 scripts/four_state.py
-	python3 scripts/four_state.py --netlist $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v
-	python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk
-	python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top
+	python3 scripts/four_state.py --out $(CHECKS)/four_state
+	python3 scripts/four_state.py --netlist $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --out $(CHECKS)/four_state
+	python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk --out $(CHECKS)/scan_shift
+	python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top --out $(CHECKS)/scan_shift
 	for mode in func shift; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_SO)/layout/final.v TILE_NETLIST=$(TILE_SO)/layout/final.v \
 	  TOP_SPEF=$(TOP_SO)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SO)/parasitics/$$corner.spef \
-	  TOP_REPORT=$(TOP_SO)/report.json TILE_REPORT=$(TILE_SO)/report.json \
-	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || exit 1; done; done
-	python3 scripts/targets.py --tile-db build/bcu_tile/6_final.odb --top-db build/bcu_top/6_final.odb \
-	  --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json
+	  TOP_SDC=constraints/bcu_top_$$mode.sdc TOP_REPORT=$(TOP_SO)/report.json TILE_REPORT=$(TILE_SO)/report.json \
+	  OUT=$(CHECKS)/flat_timing sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || exit 1; done; done
+	python3 scripts/targets.py --tile-placed-db build/bcu_tile/3_place.odb --tile-db build/bcu_tile/6_final.odb \
+	  --top-db build/bcu_top/6_final.odb --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json \
+	  --tile-sdc constraints/bcu_tile_func.sdc constraints/bcu_tile_shift.sdc --top-sdc constraints/bcu_top_func.sdc constraints/bcu_top_shift.sdc

@@ -24,7 +24,9 @@ north        ``sp_data[32t+31:32t]`` above tile t; ``sp_valid``, ``sp_ready``
 south        ``ntt_data[32t+31:32t]`` below tile t; ``ntt_valid`` and
              ``ntt_ready`` at the middle of the edge
 west         ``reg_clk``, ``reg_rst_n``, ``reg_*``, ``rst_n``, ``scan_en``,
-             ``scan_in[9:0]``, ``scan_out[9:0]``
+             ``scan_in[9:0]``, ``scan_out[9:8]``
+east         ``scan_out[7:0]`` at the south end, where chains 0 to 7 leave
+             tile 7
 ============ ================================================================
 
 Every signal pin is on the top's routing layers, at most M7.
@@ -58,8 +60,8 @@ Power
 The unit's supply pins are its M7 straps, 0.544 um wide every 10.8 um,
 alternating VDD and VSS along the strip. The IR-drop analysis assumes that the
 chip's grid feeds them where its M8 straps cross, with M8 straps every 20 um
-across the strip's height (eight rows of via points, at y = 6 + 20k um). A
-coarser feed raises the top's share of the drop, whose limit is 1.5% of the
+across the strip's height (seven rows of via points, at y = 16 + 20k um,
+which every M7 strap crosses). A coarser feed raises the top's share of the drop, whose limit is 1.5% of the
 supply (the tile's own 1.0% comes on top).
 
 Views

@@ -212,7 +212,7 @@ Top level detail
 ~~~~~~~~~~~~~~~~
 
 Reset and broadcast depth. The core reset leaves its synchronizer, passes a
-west-block register, and then one register per tile (which drives that
+root register at the middle of the north band, and then one register per tile (which drives that
 tile's ``bc_reset`` and resets its two slices) or the top's own register
 (which resets the sequencer and both merge blocks). The sequencer's command
 register feeds the same two stages, so every tile receives a command two
@@ -347,6 +347,30 @@ Clock     Source                       ``func``   ``shift``
 The clocks are asynchronous. The modes are ``func`` and ``shift``
 (``scan_en`` = 1 by case analysis).
 
+Clock trees
+~~~~~~~~~~~
+
+In the tile, ``clk`` enters at the middle of the north edge and one tree
+reaches every register and clock gate. The six SRAM clock pins are hung on
+that tree after it is built, about 40 ps ahead of the registers' mean arrival,
+to ease the macros' hold. Clock wires are estimated at the RC of M5, where
+they are routed.
+
+At the top, a root buffer at the ``clk`` pin drives three binary trunks along
+the bands: one to the eight tiles' ``clk`` pins, one through the north band
+and one through the south band. Each trunk has a repeater halfway to each
+half's centre, then buffers at the centres of the halves, the pairs and the
+tiles, so its branches are equal by symmetry and no leg is longer than a tile
+pitch. A line of buffers along the north band feeds the west block. The tree
+builder fills in below each band leaf and the west block's buffer. A tile's
+registers see its clock its own insertion delay after the ``clk`` pin (from
+the tile's slow view), so delay stages are added at the head of whichever
+group is earliest until the mean arrivals of the tiles' registers, both bands
+and the west block agree within 12.5 ps. The lockup latches ahead of each tile
+are clocked from that tile's ``clk`` pin net through one buffer, so they open
+half a cycle after the tile's pin edge, well before its registers sample.
+``reg_clk`` has a tree of its own from the west edge.
+
 Resets
 ~~~~~~
 
@@ -432,13 +456,12 @@ Strip
 ============== =========== ===================================================
 Part           Size        Contents
 ============== =========== ===================================================
-west block     12.4 um     register port, crossing, sequencer, broadcast root,
-                           scan ports
+west block     12.4 um     register port, crossing, sequencer, scan ports
 north band     4.86 um     input slices under their pins, broadcast stages,
-                           the ``sp_`` handshake and the core reset
-                           synchronizer at the middle
-south band     4.86 um     output slices over their pins, the ``ntt_`` trunk
-                           and the stall flops
+                           and at the middle the broadcast root, the input
+                           merge and the core reset synchronizer
+south band     4.86 um     output slices over their pins, the ``ntt_`` trunk,
+                           the stall flops and the output merge at the middle
 tiles          8 x 107.136 at x = 13.392 + 113.184 t
 channels       6.048 um    repeaters only
 ============== =========== ===================================================

@@ -13,30 +13,30 @@ module bcu_broadcast (
   output logic [7:0][31:0] bc_data
 );
 
-  logic        west_reset;
-  logic        west_valid;
-  logic [1:0]  west_code;
-  logic [7:0]  west_address;
-  logic [31:0] west_data;
+  logic        root_reset;
+  logic        root_valid;
+  logic [1:0]  root_code;
+  logic [7:0]  root_address;
+  logic [31:0] root_data;
 
-  // west block stage
+  // root stage, placed at the middle of the north band
   always_ff @(posedge clk) begin
-    west_reset   <= !core_alive;
-    west_valid   <= command_valid;
-    west_code    <= command_code;
-    west_address <= command_address;
-    west_data    <= command_data;
+    root_reset   <= !core_alive;
+    root_valid   <= command_valid;
+    root_code    <= command_code;
+    root_address <= command_address;
+    root_data    <= command_data;
   end
 
   // one stage beside each tile
   for (genvar tile = 0; tile < 8; tile++) begin : stage
     bcu_broadcast_stage u_stage (
       .clk         (clk),
-      .reset_in    (west_reset),
-      .valid_in    (west_valid),
-      .code_in     (west_code),
-      .address_in  (west_address),
-      .data_in     (west_data),
+      .reset_in    (root_reset),
+      .valid_in    (root_valid),
+      .code_in     (root_code),
+      .address_in  (root_address),
+      .data_in     (root_data),
       .reset_out   (bc_reset[tile]),
       .valid_out   (bc_valid[tile]),
       .code_out    (bc_cmd[tile]),
@@ -49,7 +49,7 @@ module bcu_broadcast (
   (* keep *) logic top_reset_held;
 
   (* keep *) always_ff @(posedge clk) begin
-    top_reset_held <= west_reset;
+    top_reset_held <= root_reset;
   end
 
   assign top_reset = top_reset_held;

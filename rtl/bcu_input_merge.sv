@@ -24,6 +24,17 @@ module bcu_input_merge (
 
   assign transfer = sp_valid && sp_ready;
 
+  // Each half of the strip is gathered on its own side and joined at the middle. Kept
+  // apart, synthesis would chain the halves and the placer would route the west tiles'
+  // bits out to the east and back.
+  (* keep *) logic west_ready;
+  (* keep *) logic east_ready;
+  logic            all_ready;
+
+  assign west_ready = &in_ready[3:0];
+  assign east_ready = &in_ready[7:4];
+  assign all_ready  = west_ready && east_ready;
+
   // sp_valid register at the pin
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -48,7 +59,7 @@ module bcu_input_merge (
     .clk            (clk),
     .reset          (reset),
     .push           (delayed_valid),
-    .ready          (&in_ready),
+    .ready          (all_ready),
     .head_valid     (common_valid),
     .head_load      (),
     .head_from_body (),
@@ -59,7 +70,7 @@ module bcu_input_merge (
   );
 
   // room for every beat that can still arrive, assuming one at this edge
-  assign common_take = common_valid && (&in_ready);
+  assign common_take = common_valid && all_ready;
   assign demand      = {3'b000, ready_held} + {3'b000, accepted} + {3'b000, delayed_valid}
                      + {1'b0, common_fill} + 4'd1;
   assign room        = common_take ? (demand <= 4'(DEPTH + 1)) : (demand <= 4'(DEPTH));

@@ -9,13 +9,24 @@ module bcu_output_merge (
   output logic       common_valid
 );
 
+  // Each half of the strip is gathered on its own side and joined at the middle. Kept
+  // apart, synthesis would chain the halves and the placer would route the west tiles'
+  // bits out to the east and back.
+  (* keep *) logic west_valid;
+  (* keep *) logic east_valid;
+  logic            all_valid;
+
+  assign west_valid = &out_valid[3:0];
+  assign east_valid = &out_valid[7:4];
+  assign all_valid  = west_valid && east_valid;
+
   // copy of the slices' queue state, which the lockstep tiles keep equal
   bcu_queue_control #(
     .BODY_DEPTH (2)
   ) u_common (
     .clk            (clk),
     .reset          (reset),
-    .push           (&out_valid),
+    .push           (all_valid),
     .ready          (ntt_ready),
     .head_valid     (common_valid),
     .head_load      (),

@@ -323,11 +323,22 @@ module bcu_top (
   // chains 8 and 9 are stitched by the flow
   assign scan_out = {2'b00, scan_chain[8]};
 
-  // checks start after the first reset
-  bit checks_armed = 1'b0;
+  // Checks start once top_reset has been high at four edges in a row. Its first values
+  // after power-up are arbitrary, and the tiles leave that state only through a reset
+  // that has passed both broadcast registers.
+  bit [2:0] reset_edges = 3'd0;
+  bit       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (top_reset) begin
+    if (!top_reset) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges == 3'd4) begin
       checks_armed <= 1'b1;
     end
   end

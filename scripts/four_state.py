@@ -71,21 +71,29 @@ def main():
         else:
             sources = rtl_sources(args.replace)
         text = simulate(sources, folder, args.cycles)
-        summary = re.search(r"^summary samples (\d+) unknown (\d+) ntt_data_unknown_samples (\d+) "
-                            r"reg_rdata_unknown_samples (\d+) accesses (\d+)$", text, re.M)
+        summary = re.search(r"^summary samples (\d+) unknown (\d+) accesses (\d+)$", text, re.M)
+        observed = re.search(r"^observed scan_out (\d+) (\d+) (\d+) ntt_data (\d+) (\d+) (\d+) reg_rdata (\d+) (\d+) (\d+)$", text, re.M)
         final = re.search(r"^final (.*)$", text, re.M)
-        if not summary or not final:
+        if not summary or not observed or not final:
             raise CannotRun(f"the bench printed no summary, see {folder / 'run.log'}")
     except CannotRun as error:
         print(f"FOUR_STATE FAIL ({mode}): cannot run: {error}")
         return 1
 
-    samples, unknown, ntt_samples, rdata_samples, accesses = (int(value) for value in summary.groups())
+    samples, unknown, accesses = (int(value) for value in summary.groups())
     for line in re.findall(r"^unknown .*$", text, re.M):
         print(line)
     print(final.group(1))
-    print(f"data outputs: ntt_data unknown in {ntt_samples} of {samples} samples, reg_rdata in {rdata_samples}")
-    figures = f"{samples} samples after reset, {unknown} with a control output unknown, {accesses} of 2 reads acknowledged, {time.time() - start:.0f} s"
+
+    # outputs reported only
+    print("judged: sp_ready, ntt_valid, reg_ack, reg_err; reported only: scan_out, ntt_data, reg_rdata")
+    counts = [int(value) for value in observed.groups()]
+    for index, name in enumerate(("scan_out", "ntt_data", "reg_rdata")):
+        unknown_samples, unknown_bits, width = counts[3 * index:3 * index + 3]
+        print(f"{name} unknown in {unknown_samples} of {samples} samples, {unknown_bits} of {width} bits unknown at the end")
+
+    figures = (f"{samples} samples after reset, {unknown} with sp_ready, ntt_valid, reg_ack or reg_err unknown, "
+               f"{accesses} of 2 reads acknowledged, {time.time() - start:.0f} s")
     if unknown == 0 and accesses == 2 and samples >= args.cycles:
         print(f"FOUR_STATE PASS ({mode}): {figures}")
         return 0

@@ -34,6 +34,7 @@ module four_state_tb;
   int    cycles;
   int    samples;
   int    unknown_samples;
+  int    scan_out_samples;
   int    ntt_data_samples;
   int    reg_rdata_samples;
   int    accesses;
@@ -117,17 +118,18 @@ module four_state_tb;
   endtask
 
   // sample in the middle of every core cycle once the resets are released
+  // Scan and data outputs are only counted, because flops without reset may drive them.
   always @(negedge clk) begin
     if (checking) begin
       samples++;
-      if ((^{sp_ready, ntt_valid, reg_ack, reg_err, scan_out}) === 1'bx) begin
+      if ((^{sp_ready, ntt_valid, reg_ack, reg_err}) === 1'bx) begin
         if ((^sp_ready) === 1'bx) report_unknown("sp_ready", $sformatf("%b", sp_ready));
         if ((^ntt_valid) === 1'bx) report_unknown("ntt_valid", $sformatf("%b", ntt_valid));
         if ((^reg_ack) === 1'bx) report_unknown("reg_ack", $sformatf("%b", reg_ack));
         if ((^reg_err) === 1'bx) report_unknown("reg_err", $sformatf("%b", reg_err));
-        if ((^scan_out) === 1'bx) report_unknown("scan_out", $sformatf("%b", scan_out));
         unknown_samples++;
       end
+      if ((^scan_out) === 1'bx) scan_out_samples++;
       if ((^ntt_data) === 1'bx) ntt_data_samples++;
       if ((^reg_rdata) === 1'bx) reg_rdata_samples++;
     end
@@ -167,10 +169,12 @@ module four_state_tb;
     read_register(16'h0000);
     read_register(16'h0004);
     wait (samples >= cycles);
-    $display("summary samples %0d unknown %0d ntt_data_unknown_samples %0d reg_rdata_unknown_samples %0d accesses %0d",
-             samples, unknown_samples, ntt_data_samples, reg_rdata_samples, accesses);
-    $display("final sp_ready %b ntt_valid %b reg_ack %b reg_err %b scan_out %b ntt_data_unknown_bits %0d reg_rdata_unknown_bits %0d reads%s",
-             sp_ready, ntt_valid, reg_ack, reg_err, scan_out, unknown_bits(ntt_data, 256), unknown_bits(reg_rdata, 32), read_values);
+    $display("summary samples %0d unknown %0d accesses %0d", samples, unknown_samples, accesses);
+    $display("observed scan_out %0d %0d 10 ntt_data %0d %0d 256 reg_rdata %0d %0d 32",
+             scan_out_samples, unknown_bits(scan_out, 10), ntt_data_samples, unknown_bits(ntt_data, 256),
+             reg_rdata_samples, unknown_bits(reg_rdata, 32));
+    $display("final sp_ready %b ntt_valid %b reg_ack %b reg_err %b scan_out %b reads%s",
+             sp_ready, ntt_valid, reg_ack, reg_err, scan_out, read_values);
     $finish;
   end
 

@@ -26,9 +26,9 @@ proc build_trunk {name source y} {
   return $level_nets
 }
 
-proc clock_buffer {name input x y} {
+proc clock_buffer {name input x y {master BUFx12f_ASAP7_75t_L}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -42,10 +42,15 @@ proc clock_buffer {name input x y} {
 # block. Each band's tree then spans one row of flops and no tile lies in its way.
 set clock_net [[[$block findInst u_tile0] findITerm clk] getNet]
 set groups [dict create]
+set lockups [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   $iterm disconnect
   if {[[$inst getMaster] getName] eq $tile_master} continue
+  if {[regexp {^scan_lockup_(\d+)_\d+$} [$inst getName] -> tile]} {
+    dict lappend lockups [expr {$tile + 1}] $iterm
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
   if {$x < $tile_origin_x} {
@@ -63,6 +68,23 @@ set root [clock_buffer clk_root $clock_net $middle_x [expr {$north_y + 1.08}]]
 set tile_leaves [build_trunk clk_tile_trunk $root $north_y]
 for {set tile 0} {$tile < 8} {incr tile} {
   [[$block findInst u_tile$tile] findITerm clk] connect [lindex $tile_leaves $tile]
+}
+
+# The lockup latches ahead of a tile open at the falling edge of that tile's clk pin,
+# not of its registers, which come the tile's insertion delay later. A latch clocked with
+# the registers would leave its output half a cycle less that insertion delay to reach
+# the next tile in functional timing.
+dict for {tile iterms} $lockups {
+  set sum_x 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]]
+  set net [clock_buffer clk_lockup_$tile [lindex $tile_leaves $tile] $x [expr {$north_y + 0.54}] BUFx4_ASAP7_75t_L]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
 }
 set north_leaves [build_trunk clk_north_trunk $root [expr {$north_y + 0.54}]]
 set south_leaves [build_trunk clk_south_trunk $root $south_y]
@@ -110,6 +132,7 @@ for {set stage 0} {$stage < 40} {incr stage} {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     set arrival [get_property $pin arrival_max_rise]
+    if {[string match scan_lockup_* [[$iterm getInst] getName]]} continue
     if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
       set group tiles
       set arrival [expr {$arrival + $insertion}]
@@ -135,7 +158,7 @@ for {set stage 0} {$stage < 40} {incr stage} {
 
 # repair must not buffer the trunks, which would make their branches unequal
 foreach net [$block getNets] {
-  if {[regexp {^clk_(root|tile_trunk|north_trunk|south_trunk|west)} [$net getName]]} {
+  if {[regexp {^clk_(root|tile_trunk|north_trunk|south_trunk|west|lockup)} [$net getName]]} {
     set_dont_touch [get_nets [$net getName]]
   }
 }

@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 set clock_net [port_input_net clk]
 
 # a lockup latch at each tile boundary of chains 0 to 7 passes data only while clk is
-# low, so that skew between the tiles' clocks cannot cause a hold race in shift
+# low, so that skew between the tiles' clocks cannot cause a hold race in shift. Each sits
+# above the scan input that it drives, since a latch has little drive.
 set latches 0
 for {set tile 0} {$tile < 7} {incr tile} {
   set next [$block findInst u_tile[expr {$tile + 1}]]
@@ -17,7 +18,8 @@ for {set tile 0} {$tile < 7} {incr tile} {
     $input disconnect
     $input connect $latched
     [$latch findITerm Q] connect $latched
-    $latch setLocation [expr {[$box xMin] + [ord::microns_to_dbu [expr {2.0 * $chain}]]}] [expr {[$box yMax] + [ord::microns_to_dbu 1.0]}]
+    lassign [$input getAvgXY] found pin_x pin_y
+    $latch setLocation $pin_x [expr {[$box yMax] + [ord::microns_to_dbu 1.0]}]
     $latch setPlacementStatus PLACED
     incr latches
   }

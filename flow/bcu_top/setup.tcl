@@ -31,7 +31,7 @@ proc block_lefs {} {
 }
 
 # scan lockup latch at each tile boundary
-set lockup_latch DLLx1_ASAP7_75t_L
+set lockup_latch DLLx2_ASAP7_75t_L
 
 # the west end of the strip, drawn apart since the whole strip is too long to read
 set picture_detail {0 0 240 152}

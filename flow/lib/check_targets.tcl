@@ -295,7 +295,8 @@ if {$design eq "bcu_top"} {
   check {$misplaced == 0} "sp_data and ntt_data bits 32t+31:32t over and under tile t ($misplaced misplaced)"
   check_port_sides {sp_valid sp_ready clk} north
   check_port_sides {ntt_valid ntt_ready} south
-  check_port_sides {reg_* rst_n scan_*} west
+  check_port_sides {reg_* rst_n scan_en scan_in* {scan_out\[[89]\]}} west
+  check_port_sides {{scan_out\[[0-7]\]}} east
   set middle [expr {([[lindex $boxes 3] xMax] + [[lindex $boxes 4] xMin]) / 2}]
   foreach name {clk sp_valid sp_ready ntt_valid ntt_ready} {
     check {abs([ord::microns_to_dbu [port_x $name]] - $middle) <= [ord::microns_to_dbu 3.0]} "$name in the middle channel"

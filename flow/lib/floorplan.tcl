@@ -26,6 +26,11 @@ source $repo/flow/$design/pdn.tcl
 # scan flops in place of plain flops
 replace_scan_flops
 
+# placement groups of the level, which need the swapped flops
+if {[llength [info procs place_groups]]} {
+  place_groups
+}
+
 # Synthesis leaves a buffer behind a tie where a constant leaves a module on several
 # ports, and the tie repair after placement cannot reach through it. These buffers go
 # here, since after timing-driven placement the same remove_buffers call took out every

@@ -23,6 +23,10 @@ report_timing_stage 5_1_global_route
 # setup with routed parasitics, then the moved cells' nets again
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -repair_tns 100
+
+# Setup repair can move a load tree behind one buffer, which left 360 um of wire on one
+# net of the top and 0.68 ns of slew, so the limits are repaired once more.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
