@@ -1,5 +1,6 @@
 SHELL := /bin/bash
-THREADS ?= 6
+.DEFAULT_GOAL := views
+THREADS ?= 8
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LIBS := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2[12]*.lib*)
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -85,8 +86,9 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t
 KIT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS := $(PYTHON_EXE) $(LIB)/gds.py --tech $(PLATFORM)/KLayout/asap7.lyt
 TILE_VIEW := DESIGN=bcu_tile THREADS=$(THREADS)
+TOP_VIEW := DESIGN=bcu_top THREADS=$(THREADS)
 
-.PHONY: cts-tile route-tile final-tile views-tile cts-top route-top final-top signoff
+.PHONY: cts-tile route-tile final-tile views-tile cts-top route-top final-top views-top views signoff
 
 cts-tile: place-tile
 	$(call stage,build/bcu_tile/4_cts.odb,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/clock.tcl,build/bcu_tile/logs/4_cts.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
@@ -112,7 +114,14 @@ final-top: route-top final-tile
 	$(call stage,build/bcu_top/6_final.odb,build/bcu_top/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_top/logs/6_final.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/final.tcl)
 	$(call stage,build/bcu_top/6_final.gds,build/bcu_top/6_final.odb build/bcu_tile/6_final.gds $(LIB)/gds.py,build/bcu_top/logs/6_final_gds.log,$(GDS) bcu_top build/bcu_top/6_final.def build/bcu_top/6_final.gds --lef $(KIT_LEFS) build/bcu_tile/bcu_tile.lef --gds $(KIT_GDS) build/bcu_tile/6_final.gds --picture build/bcu_top/reports/6_final.png)
 
-signoff: views-tile final-top
+# the top's hand-off views, written like the tile's, one corner a session
+views-top: final-top
+	$(call stage,build/bcu_top/bcu_top_FF.spef,build/bcu_top/6_final.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_TT.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl,build/bcu_top/logs/views.log,$(TOP_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
+
+# GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; the SDCs are in constraints/
+views: views-tile views-top
+
+signoff: views-tile views-top
 	signoff run signoff/bcu_tile.toml -j $(THREADS) --out build/so_tile_full
 	signoff run signoff/bcu_top.toml -j $(THREADS) --out build/so_top_full
 	$(MAKE) own-checks
@@ -132,11 +141,11 @@ own-checks:
 	python3 scripts/four_state.py --netlist $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --out $(CHECKS)/four_state
 	python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk --out $(CHECKS)/scan_shift
 	python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top --out $(CHECKS)/scan_shift
-	for mode in func shift; do for corner in SS FF; do \
+	failed=0; for mode in func shift; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_SO)/layout/final.v TILE_NETLIST=$(TILE_SO)/layout/final.v \
 	  TOP_SPEF=$(TOP_SO)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SO)/parasitics/$$corner.spef \
 	  TOP_SDC=constraints/bcu_top_$$mode.sdc TOP_REPORT=$(TOP_SO)/report.json TILE_REPORT=$(TILE_SO)/report.json \
-	  OUT=$(CHECKS)/flat_timing sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || exit 1; done; done
+	  OUT=$(CHECKS)/flat_timing sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || failed=1; done; done; exit $$failed
 	python3 scripts/targets.py --tile-placed-db build/bcu_tile/3_place.odb --tile-db build/bcu_tile/6_final.odb \
 	  --top-db build/bcu_top/6_final.odb --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json \
 	  --tile-sdc constraints/bcu_tile_func.sdc constraints/bcu_tile_shift.sdc --top-sdc constraints/bcu_top_func.sdc constraints/bcu_top_shift.sdc

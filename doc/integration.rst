@@ -57,11 +57,12 @@ Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to see
 Power
 -----
 
-The unit's supply pins are its M7 straps, 0.544 um wide every 10.8 um,
-alternating VDD and VSS along the strip. The IR-drop analysis assumes that the
+The unit's supply pins are its M7 straps, 0.544 um wide, in VDD and VSS pairs
+every 9.432 um (a twelfth of the tile pitch) along the strip, with one pair
+centred over each tile. The IR-drop analysis assumes that the
 chip's grid feeds them where its M8 straps cross, with M8 straps every 20 um
-across the strip's height (seven rows of via points, at y = 16 + 20k um,
-which every M7 strap crosses). A coarser feed raises the top's share of the drop, whose limit is 1.5% of the
+across the strip's height (eight rows of via points, at y = 6 + 20k um). A
+coarser feed raises the top's share of the drop, whose limit is 1.5% of the
 supply (the tile's own 1.0% comes on top).
 
 Views

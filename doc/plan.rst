@@ -477,8 +477,9 @@ Power grid
 Tile: M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, M6 straps
 0.288 um every 5.4 um (the tile's supply pins), and M5 straps every 2.0 um over
 each macro onto its M4 stripes. Top: the same rails and M5 straps in the bands
-and west block, M6 every 2.7 um there, and M7 straps 0.544 um wide every
-10.8 um over the whole strip onto the tiles' M6 pins. The M7 straps are the
+and west block, M6 every 2.7 um there, and M7 straps 0.544 um wide over the
+whole strip onto the tiles' M6 pins, in VDD and VSS pairs every 9.432 um (a
+twelfth of the tile pitch), so that one pair is centred over each tile. The M7 straps are the
 unit's supply pins; nothing is drawn above M7. The IR-drop limit of 2.5% per
 rail is split as 1.0% in the tile and 1.5% at the top, with 1.5 mW per SRAM.
 

@@ -187,15 +187,19 @@ def main():
         cannot_run("IR drop, tile + top", limit, error)
 
     # the sign-off command judges each level's clocks itself
+    target = "skew and insertion delay at port registers"
     judged = []
     for level, report in (("tile", args.tile_report), ("top", args.top_report)):
         try:
             items = read_report(report).get("checks", {}).get("clocks", {}).get("items", [])
-            count = sum(1 for item in items if item.get("name", "").startswith("port_skew/"))
-            judged.append(f"{level} {count} port_skew items")
         except CannotRun:
             judged.append(f"{level} report not available")
-    skip("skew and insertion delay at port registers", f"judged by the sign-off clocks check ({', '.join(judged)})")
+            continue
+        count = sum(1 for item in items if item.get("name", "").startswith("port_skew/"))
+        if count == 0:
+            cannot_run(f"{target}, {level}", "judged by sign-off", f"no port_skew item in {report}")
+        judged.append(f"{level} {count} port_skew items")
+    skip(target, f"judged by the sign-off clocks check ({', '.join(judged)})")
 
     # clock-pin slew is measured here only where the constraints limit it
     try:

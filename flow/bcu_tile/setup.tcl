@@ -32,3 +32,9 @@ set sram_patterns {
   bank0 *u_bank_0/u_ram
   bank1 *u_bank_1/u_ram
 }
+
+# Hold margin at the route stage's repair on placement parasitics. At 40 ps it added
+# 10,000 buffers to the tile's scan paths (58.6% utilization), and at 20 ps the routed
+# clock left st_stall to its flop 4.2 ps short at FF.
+set route_hold_margin 30
+set route_hold_buffer_percent 30

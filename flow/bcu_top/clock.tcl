@@ -7,21 +7,30 @@ set north_y [expr {$tile_origin_y + $tile_height + $tile_halo_y + 0.27}]
 set south_y [expr {$tile_origin_y - $tile_halo_y - 0.54}]
 
 # A binary trunk of buffers along a band from the middle out, whose branches are equal by
-# symmetry: a repeater halfway to each half's centre, two buffers at those centres, four at
-# the centres of the pairs and one over the middle of each tile, so no leg is longer than a
-# tile pitch. It returns the eight leaf nets, west to east.
+# symmetry: buffers at the centres of the halves, the pairs and the tiles, and a repeater
+# halfway along every leg of a tile pitch. Routed in the crowded bands on M4, a leg of a
+# whole pitch took 130 ps at global route against 65 ps estimated. It returns the eight
+# leaf nets, west to east.
 proc build_trunk {name source y} {
   global block middle_x pitch
   set level_nets [list $source]
+  set parent_offsets {0}
   foreach {level offsets} {0 {0} 1 {-1 1} 2 {-2 2} 3 {-3 -1 1 3} 4 {-3.5 -2.5 -1.5 -0.5 0.5 1.5 2.5 3.5}} {
     set nets {}
     set index 0
     foreach offset $offsets {
-      set parent [lindex $level_nets [expr {$index * [llength $level_nets] / [llength $offsets]}]]
+      set parent_index [expr {$index * [llength $level_nets] / [llength $offsets]}]
+      set parent [lindex $level_nets $parent_index]
+      set parent_offset [lindex $parent_offsets $parent_index]
+      if {abs($offset - $parent_offset) > 0.75} {
+        set half [expr {$middle_x + ($offset + $parent_offset) / 2.0 * $pitch}]
+        set parent [clock_buffer ${name}_${level}_${index}_half $parent $half $y]
+      }
       lappend nets [clock_buffer ${name}_${level}_$index $parent [expr {$middle_x + $offset * $pitch}] $y]
       incr index
     }
     set level_nets $nets
+    set parent_offsets $offsets
   }
   return $level_nets
 }
@@ -89,7 +98,7 @@ dict for {tile iterms} $lockups {
 set north_leaves [build_trunk clk_north_trunk $root [expr {$north_y + 0.54}]]
 set south_leaves [build_trunk clk_south_trunk $root $south_y]
 set west $root
-foreach {name offset} {clk_west_0 0 clk_west_1 -1 clk_west_2 -2 clk_west_3 -3 clk_west_4 -3.5} {
+foreach {name offset} {clk_west_0 0 clk_west_1 -0.5 clk_west_2 -1 clk_west_3 -1.5 clk_west_4 -2 clk_west_5 -2.5 clk_west_6 -3 clk_west_7 -3.5} {
   set west [clock_buffer $name $west [expr {$middle_x + $offset * $pitch}] [expr {$north_y + 1.08}]]
 }
 set west [clock_buffer clk_west $west [expr {$tile_origin_x / 2}] $middle_y]
@@ -124,8 +133,14 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)
 close $library
 set heads [dict create tiles clk_tile_trunk_0_0 north clk_north_trunk_0_0 south clk_south_trunk_0_0 west clk_west_0]
 set_propagated_clock [all_clocks]
+
+# Arrivals are judged on global-route parasitics, since the crowded north band routes its
+# trunk slower than the south band: 50 ps a leg against 30, where the placement estimate
+# gives both 30. The delay stages added below have no route and count by their cells.
+detailed_placement
+global_route -congestion_iterations 100
 for {set stage 0} {$stage < 40} {incr stage} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set sums [dict create tiles 0.0 north 0.0 south 0.0 west 0.0]
   set counts [dict create tiles 0 north 0 south 0 west 0]
   foreach pin [get_pins [all_registers -clock clk -clock_pins]] {

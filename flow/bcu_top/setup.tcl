@@ -35,3 +35,9 @@ set lockup_latch DLLx2_ASAP7_75t_L
 
 # the west end of the strip, drawn apart since the whole strip is too long to read
 set picture_detail {0 0 240 152}
+
+# Hold margin at the route stage's repair on placement parasitics. The routed clock took
+# about 30 ps of it in r06. The shift paths between band flops need about 5,600 buffers
+# for it, more than 30% of the top's cells.
+set route_hold_margin 40
+set route_hold_buffer_percent 60

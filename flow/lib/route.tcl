@@ -5,12 +5,12 @@ set ::clock_tree_built 1
 open_stage $build/4_cts.odb
 set_propagated_clock [all_clocks]
 
-# Hold is repaired on placement parasitics, with a margin for the routed wires, since
-# each buffer that repair inserts on global-route parasitics reroutes its nets, which
-# took the top half an hour for its first 40 of 3,050 endpoints.
+# Hold is repaired on placement parasitics, with a margin of the level's for the routed
+# wires, since each buffer that repair inserts on global-route parasitics reroutes its
+# nets, which took the top half an hour for its first 40 of 3,050 endpoints.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 40 -max_buffer_percent 30
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
 detailed_placement
 
 # global route, which stops on any overflow
