@@ -86,9 +86,9 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t
 KIT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS := $(PYTHON_EXE) $(LIB)/gds.py --tech $(PLATFORM)/KLayout/asap7.lyt
 TILE_VIEW := DESIGN=bcu_tile THREADS=$(THREADS)
-TOP_VIEW := DESIGN=bcu_top THREADS=$(THREADS)
+TOP_VIEW = OUT_DIR=$(CURDIR)/$(TOP_FINAL) DESIGN=bcu_top THREADS=$(THREADS)
 
-.PHONY: cts-tile route-tile final-tile views-tile cts-top route-top final-top views-top views signoff
+.PHONY: cts-tile route-tile final-tile views-tile cts-top route-top hold-top final-top views-top views signoff
 
 cts-tile: place-tile
 	$(call stage,build/bcu_tile/4_cts.odb,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/clock.tcl,build/bcu_tile/logs/4_cts.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
@@ -110,13 +110,21 @@ cts-top: views-tile place-top
 route-top: cts-top
 	$(call stage,build/bcu_top/5_route.odb,build/bcu_top/4_cts.odb $(BACKEND_SCRIPTS) $(LIB)/route.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_route.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/route.tcl)
 
-final-top: route-top final-tile
-	$(call stage,build/bcu_top/6_final.odb,build/bcu_top/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_top/logs/6_final.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/final.tcl)
-	$(call stage,build/bcu_top/6_final.gds,build/bcu_top/6_final.odb build/bcu_tile/6_final.gds $(LIB)/gds.py,build/bcu_top/logs/6_final_gds.log,$(GDS) bcu_top build/bcu_top/6_final.def build/bcu_top/6_final.gds --lef $(KIT_LEFS) build/bcu_tile/bcu_tile.lef --gds $(KIT_GDS) build/bcu_tile/6_final.gds --picture build/bcu_top/reports/6_final.png)
+# hold misses that the routed clocks leave are repaired on the routed top, with
+# extracted parasitics, and the final stage runs on that database
+TOP_FINAL := build/bcu_top/eco_hold
+TOP_FINAL_ENV := OUT_DIR=$(CURDIR)/$(TOP_FINAL) DESIGN=bcu_top THREADS=$(THREADS)
+
+hold-top: route-top
+	$(call stage,$(TOP_FINAL)/5_route.odb,build/bcu_top/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/hold_eco.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_3_hold_eco.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/hold_eco.tcl)
+
+final-top: hold-top final-tile
+	$(call stage,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_top/logs/6_final.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/final.tcl)
+	$(call stage,$(TOP_FINAL)/6_final.gds,$(TOP_FINAL)/6_final.odb build/bcu_tile/6_final.gds $(LIB)/gds.py,build/bcu_top/logs/6_final_gds.log,$(GDS) bcu_top $(TOP_FINAL)/6_final.def $(TOP_FINAL)/6_final.gds --lef $(KIT_LEFS) build/bcu_tile/bcu_tile.lef --gds $(KIT_GDS) build/bcu_tile/6_final.gds --picture $(TOP_FINAL)/reports/6_final.png)
 
 # the top's hand-off views, written like the tile's, one corner a session
 views-top: final-top
-	$(call stage,build/bcu_top/bcu_top_FF.spef,build/bcu_top/6_final.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_TT.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl,build/bcu_top/logs/views.log,$(TOP_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
+	$(call stage,$(TOP_FINAL)/bcu_top_FF.spef,$(TOP_FINAL)/6_final.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_TT.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl,build/bcu_top/logs/views.log,$(TOP_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
 
 # GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; the SDCs are in constraints/
 views: views-tile views-top
@@ -124,7 +132,7 @@ views: views-tile views-top
 signoff: views-tile views-top
 	signoff run signoff/bcu_tile.toml -j $(THREADS) --out build/so_tile_full
 	signoff run signoff/bcu_top.toml -j $(THREADS) --out build/so_top_full
-	$(MAKE) own-checks
+	$(MAKE) -k -j 4 own-checks THREADS=2
 
 # the top's IR source points, on its M7 straps where the chip's M8 straps cross them
 .PHONY: power-sources
@@ -135,17 +143,29 @@ TILE_SO := build/so_tile_full
 TOP_SO := build/so_top_full
 CHECKS := build/checks
 
-.PHONY: own-checks
-own-checks:
+.PHONY: own-checks four-state scan-shift-tile scan-shift-top flat-timing targets
+
+# each check runs on its own, so that one miss does not hide the others (make -k)
+own-checks: four-state scan-shift-tile scan-shift-top flat-timing targets
+
+four-state:
 	python3 scripts/four_state.py --out $(CHECKS)/four_state
 	python3 scripts/four_state.py --netlist $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --out $(CHECKS)/four_state
-	python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk --out $(CHECKS)/scan_shift
-	python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top --out $(CHECKS)/scan_shift
+
+scan-shift-tile:
+	python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk --out $(CHECKS)/scan_shift_tile
+
+scan-shift-top:
+	python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top --out $(CHECKS)/scan_shift_top
+
+flat-timing:
 	failed=0; for mode in func shift; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_SO)/layout/final.v TILE_NETLIST=$(TILE_SO)/layout/final.v \
 	  TOP_SPEF=$(TOP_SO)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SO)/parasitics/$$corner.spef \
 	  TOP_SDC=constraints/bcu_top_$$mode.sdc TOP_REPORT=$(TOP_SO)/report.json TILE_REPORT=$(TILE_SO)/report.json \
 	  OUT=$(CHECKS)/flat_timing sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || failed=1; done; done; exit $$failed
+
+targets:
 	python3 scripts/targets.py --tile-placed-db build/bcu_tile/3_place.odb --tile-db build/bcu_tile/6_final.odb \
-	  --top-db build/bcu_top/6_final.odb --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json \
+	  --top-db $(TOP_FINAL)/6_final.odb --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json \
 	  --tile-sdc constraints/bcu_tile_func.sdc constraints/bcu_tile_shift.sdc --top-sdc constraints/bcu_top_func.sdc constraints/bcu_top_shift.sdc

@@ -1,0 +1,87 @@
+source [file join [file dirname [info script]] open.tcl]
+source $repo/flow/lib/report.tcl
+source $repo/flow/lib/timing.tcl
+set ::clock_tree_built 1
+
+# the routed database of the level, with parasitics extracted from its wires
+open_stage [file dirname $build]/5_route.odb
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_3_routed.spef
+}
+report_timing_stage 5_3_routed
+
+# connections and places before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Hold buffers where the routed clocks left a miss. The route stage repairs hold on
+# placement parasitics, which at the top put the north band's clock up to 60 ps early.
+remove_fillers
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental
+
+# the router keeps a net's old wires unless they are removed, so every net whose pins
+# changed or moved is cleared for detailed routing
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+    dict set moved $name 1
+  }
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "hold eco: [dict size $moved] cells placed or moved, wires of $cleared nets cleared"
+detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# fill and supply connections as the route stage leaves them
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement
+global_connect
+write_db $build/5_route.odb
+
+set markers 0
+if {[file exists $build/reports/5_route_drc.rpt]} {
+  set report [open $build/reports/5_route_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "hold eco: $markers markers from the router"
+if {$markers > 0} {
+  error "the repaired layout has $markers markers"
+}

@@ -1,0 +1,40 @@
+r07: tile rebuilt with hold repair before global route
+=======================================================
+
+The route stage now repairs hold on placement parasitics before global route,
+with a margin of the level's, since the same repair on global-route parasitics
+took the top half an hour for 40 endpoints (r06). The SRAM taps moved into a
+file of their own, so the tile's clock tree stage ran again from the same
+placement.
+
+The margin was tried three times on the tile:
+
+========= ========== ============ =========== ===================================
+Margin    Cells      Utilization  FF hold     Outcome
+========= ========== ============ =========== ===================================
+40 ps     57,626     58.6%        --          stopped at global route: about
+                                              10,000 hold buffers on the scan
+                                              paths
+20 ps     50,602     54.5%        -4.2 ps     routed; ``st_stall`` to
+                                              ``u_control/stall_q`` short at FF,
+                                              the flop's routed clock 34 ps after
+                                              the mean arrival
+30 ps     53,171     56.0%        +10.5 ps    kept
+========= ========== ============ =========== ===================================
+
+The kept run, from the flow's own reports (extracted parasitics for the final
+line):
+
+============================== =========== ========= =========
+Stage                          SS WNS (ps) FF hold   Cells
+============================== =========== ========= =========
+clock tree                     +49.9       +8.4      47,229
+global route, after repair     +15.3       +27.0     53,171
+final                          +60.7       +10.5     53,171
+============================== =========== ========= =========
+
+The router went from 8,462 to 885, 503, 15 and 0 violations. Clock latency at
+SS is 197 to 300 ps. The views for the top were written from this database,
+one corner a session. Standard cells take 56.0% of the core less the macros,
+against 52.0% at the floorplan, the difference being hold buffers and the
+clock tree.
