@@ -88,7 +88,7 @@ GDS := $(PYTHON_EXE) $(LIB)/gds.py --tech $(PLATFORM)/KLayout/asap7.lyt
 TILE_VIEW := DESIGN=bcu_tile THREADS=$(THREADS)
 TOP_VIEW = OUT_DIR=$(CURDIR)/$(TOP_FINAL) DESIGN=bcu_top THREADS=$(THREADS)
 
-.PHONY: cts-tile route-tile final-tile views-tile cts-top route-top hold-top final-top views-top views signoff
+.PHONY: cts-tile route-tile final-tile views-tile cts-top route-top eco-top final-top views-top views signoff
 
 cts-tile: place-tile
 	$(call stage,build/bcu_tile/4_cts.odb,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/clock.tcl,build/bcu_tile/logs/4_cts.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
@@ -110,15 +110,15 @@ cts-top: views-tile place-top
 route-top: cts-top
 	$(call stage,build/bcu_top/5_route.odb,build/bcu_top/4_cts.odb $(BACKEND_SCRIPTS) $(LIB)/route.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_route.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/route.tcl)
 
-# hold misses that the routed clocks leave are repaired on the routed top, with
-# extracted parasitics, and the final stage runs on that database
-TOP_FINAL := build/bcu_top/eco_hold
+# the top's slew, setup and hold are repaired on its routed database, with extracted
+# parasitics, and the final stage runs on that database
+TOP_FINAL := build/bcu_top/eco
 TOP_FINAL_ENV := OUT_DIR=$(CURDIR)/$(TOP_FINAL) DESIGN=bcu_top THREADS=$(THREADS)
 
-hold-top: route-top
-	$(call stage,$(TOP_FINAL)/5_route.odb,build/bcu_top/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/hold_eco.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_3_hold_eco.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/hold_eco.tcl)
+eco-top: route-top
+	$(call stage,$(TOP_FINAL)/5_route.odb,build/bcu_top/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/timing_eco.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_3_eco.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/timing_eco.tcl)
 
-final-top: hold-top final-tile
+final-top: eco-top final-tile
 	$(call stage,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_top/logs/6_final.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/final.tcl)
 	$(call stage,$(TOP_FINAL)/6_final.gds,$(TOP_FINAL)/6_final.odb build/bcu_tile/6_final.gds $(LIB)/gds.py,build/bcu_top/logs/6_final_gds.log,$(GDS) bcu_top $(TOP_FINAL)/6_final.def $(TOP_FINAL)/6_final.gds --lef $(KIT_LEFS) build/bcu_tile/bcu_tile.lef --gds $(KIT_GDS) build/bcu_tile/6_final.gds --picture $(TOP_FINAL)/reports/6_final.png)
 

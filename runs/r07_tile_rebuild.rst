@@ -38,3 +38,30 @@ SS is 197 to 300 ps. The views for the top were written from this database,
 one corner a session. Standard cells take 56.0% of the core less the macros,
 against 52.0% at the floorplan, the difference being hold buffers and the
 clock tree.
+
+Sign-off
+--------
+
+``signoff run signoff/bcu_tile.toml --record`` on this database passed all
+27 checks that apply (lock, size, structure, design, equiv, crossings,
+placement, lvs, grid, slack, corners, macros, routing, bench, constrained,
+sdc, coverage, power, drc, ir, rtl, gatesim, mutants, parasitics, electrical,
+clocks, exceptions) in 36 minutes at ``-j 4``. Its only miss was the pending
+row that waited for the recorded figures, which has been removed.
+
+=========================== ==========================
+Figure                      Sign-off
+=========================== ==========================
+setup, func SS              +60.7 ps
+hold, func FF               +14.0 ps (SS +42.7 ps)
+setup, shift SS             +4,190 ps
+static IR drop              0.49% (3.43 mV)
+power, sustained workload   47.07 mW (26.01 mW SRAMs)
+cell area                   6,876.9 um2, 53,171 cells
+wire                        198,767 um
+clock latency, skew         265 ps, 21.7 ps
+port skew                   11.0 ps (limit 50)
+clock slew                  24.9 ps
+DRC                         0 beyond the stock markers (10,440)
+coverage, mutants           100% lines and branches, 90% of the draw
+=========================== ==========================

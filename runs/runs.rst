@@ -88,3 +88,23 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router)
      - 6,445 (r04)
      - `r05_tile_signoff.rst`
+   * - r06
+     - top
+     - routed, GDS, sign-off stopped before drc and mutants
+     - -63.3
+     - -748
+     - +10.9 (FF)
+     - none
+     - 0 (router)
+     - 3,325
+     - `r06_top_first_route.rst`
+   * - r07
+     - tile
+     - routed, GDS, whole sign-off (27 checks pass, figures recorded)
+     - +60.7
+     - 0
+     - +14.0 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 6,877
+     - `r07_tile_rebuild.rst`

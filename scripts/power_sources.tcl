@@ -1,7 +1,7 @@
 # Writes the [power] source points of the top's sign-off: one on every M7 strap of each
 # supply where a chip M8 strap crosses it, at y = 6 + 20k um. Run by 'make power-sources'.
 set repo [file normalize [file join [file dirname [info script]] ..]]
-read_db $repo/build/bcu_top/eco_hold/6_final.odb
+read_db $repo/build/bcu_top/eco/6_final.odb
 set block [ord::get_db_block]
 set rows {6.0 26.0 46.0 66.0 86.0 106.0 126.0 146.0}
 

@@ -41,3 +41,8 @@ set picture_detail {0 0 240 152}
 # for it, more than 30% of the top's cells.
 set route_hold_margin 40
 set route_hold_buffer_percent 60
+
+# No repair at global route. Buffers added there found the bands full and were routed
+# through the channels and the other band (135 fF on one broadcast bit, -766 ps), so the
+# top repairs setup and hold on its routed database instead.
+set route_repair_global 0

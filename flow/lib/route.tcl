@@ -20,18 +20,27 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/5
 estimate_parasitics -global_routing
 report_timing_stage 5_1_global_route
 
-# setup with routed parasitics, then the moved cells' nets again
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
-repair_timing -setup -repair_tns 100
+# Slew, wire length and setup with routed parasitics, where the level repairs before
+# detailed routing (the top repairs after it, on extracted parasitics, since its bands
+# leave the nets that repair adds no room but detours through the channels).
+if {![info exists route_repair_global] || $route_repair_global} {
+  # the nets that slew repair splits are routed again before setup repair reads them
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 
-# Setup repair can move a load tree behind one buffer, which left 360 um of wire on one
-# net of the top and 0.68 ns of slew, so the limits are repaired once more.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_timing_stage 5_1_repair
+  # setup, then slew once more, since setup repair can move a load tree behind one buffer
+  # (360 um of wire and 0.68 ns of slew on one net of the top)
+  repair_timing -setup -repair_tns 100
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_timing_stage 5_1_repair
+}
 
 # detailed route
 detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1

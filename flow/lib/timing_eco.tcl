@@ -25,11 +25,14 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
-# Hold buffers where the routed clocks left a miss. The route stage repairs hold on
-# placement parasitics, which at the top put the north band's clock up to 60 ps early.
+# Slew, setup and then hold where the routed wires and clocks left a miss. The route
+# stage repairs hold on placement parasitics, which at the top put the north band's
+# clock up to 60 ps early.
 remove_fillers
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental
@@ -62,7 +65,7 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-puts "hold eco: [dict size $moved] cells placed or moved, wires of $cleared nets cleared"
+puts "eco: [dict size $moved] cells placed or moved, wires of $cleared nets cleared"
 detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # fill and supply connections as the route stage leaves them
@@ -81,7 +84,7 @@ if {[file exists $build/reports/5_route_drc.rpt]} {
   set markers [regexp -all {violation type} [read $report]]
   close $report
 }
-puts "hold eco: $markers markers from the router"
+puts "eco: $markers markers from the router"
 if {$markers > 0} {
   error "the repaired layout has $markers markers"
 }

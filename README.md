@@ -10,7 +10,9 @@ identical hardened tiles (`bcu_tile`, six 256x32 SRAMs each) and a top level
 
 ![routed tile](doc/images/bcu_tile_route.png)
 
-The routed tile (107 x 140 um): residue buffer SRAMs at the west and east edges, the two constant banks back to back in the centre. The placed strip is in [doc/images/bcu_top_place.png](doc/images/bcu_top_place.png).
+The routed tile (107 x 140 um): residue buffer SRAMs at the west and east
+edges, the two constant banks back to back in the centre. The routed strip is
+in [doc/images/bcu_top_route.png](doc/images/bcu_top_route.png).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); integration notes are in
@@ -19,45 +21,46 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-The design is **not signed off**. Closed: the specification, the reference
-model, the full-size RTL and its testbench (all twelve runs pass, 100% line
-and branch coverage, mutants caught 30 of 30 in the top-level draw and 27 of
-30 in the tile's), the constraints, and placement of both levels with positive
-slack. The tile is routed to GDS, and its sign-off passes the checks judged so far (timing, layout, LVS, equivalence, crossings, power; run r05) but structure, whose four constant residue bits are now listed with their reason. Open: the rest of the tile's sign-off run (IR, DRC, gate simulation, RTL match), the top's clock tree, routing
-and GDS, the full sign-off runs of both levels, IR drop, flat timing on the
-routed netlists, and the round-to-nearest revision.
+The design is **not signed off**.
 
-Figures below come from commit `b16195a` (RTL, bench and flow as of that commit; the placement figures r03 were made from the same RTL) and the runs named in
+TOP_STATUS
+
+The tile passes its whole sign-off: every one of the 27 checks that apply,
+with its figures recorded in `runs/signoff.csv` (run r07). The tile's own
+scan shift simulation passes on its routed netlist (8 chains, 4,758 flops).
+
+RTL freeze: the RTL is frozen at commit `a2160d7`. A later RTL change needs a
+reason from a report, a review finding or a failing test, stated in its
+commit. Coverage (100% of lines and branches at both levels) runs in CI with
+the bench and the mutants.
+
+Not done yet: the round-to-nearest revision (its ECO, its sign-off
+configurations and its own figures).
+
+Figures below come from commit `FIGURES_COMMIT` and the runs named in
 [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV | 1.000 ns | tile routed: setup +58.9 ps in sign-off (slack check passes); top placed: +15.7 ps (ideal clocks) | r05, r03 |
-| hold, FF, 8 ps uncertainty | no negative slack | tile routed: +9.1 ps in sign-off | r05 |
-| register port | 200 MHz, 2.25 ns each way | in the SDC; placed timing met | r03 |
-| scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; placed timing met | r03 |
-| outline | about 6:1 | 913.8 x 152.0 um, 6.01:1 | r03 |
-| tile utilization | 52% | 52.0% at the floorplan, 50.8% placed (tile 107.1 x 140.1 um) | r03 |
-| channels between tiles | at most 12 um | 6.05 um | r03 |
-| routing layers | tile M6, top M7 | tile routed within M6 (sign-off routing check); top not routed | r04 |
-| SLVT share | at most 28% of cells | 0% tile, 5 cells top | r03 |
-| static IR drop | 2.5% per rail (tile 1.0%, top 1.5%) | not measured yet | |
-| latency, final accumulate to `ntt_data` | at most 13 cycles | 10, asserted in the RTL on every residue | bench |
-| throughput, 2^16 coefficients, k = 4, n_t = 24 | at most 600,000 cycles | 589,948 | bench `test=workload` |
-| cells | 26,000 a tile, 14,000 top (planned) | 46,981 a tile, 14,368 top at synthesis | r01 |
+TARGETS_TABLE
 
-The tile is larger than planned because its four 28x28 multipliers and the
-Barrett reducer's 33x33 estimate take about 25,000 cells as mapped here. The
-lane count stays at two, which the throughput target needs, and the outline
-was sized from the synthesized area at 52% utilization, which makes the strip
-152 um high instead of the 115 um first assumed.
+Known weaknesses:
 
-Known weaknesses: where the MAC and reducer bounds tie, at (k, n_t) = (2, 3),
-(3, 4) and (5, 3), the block period is up to 8 cycles over the bound, within
-the interface's allowance of 24 but not exact; the (5, 3) tie is not
-simulated. The bench cannot tell apart a register port that lacks only the
-`reg_ack` guard on the response level, because the idle-state guard alone
-already refuses a stale response.
+- Where the MAC and reducer bounds tie, at (k, n_t) = (2, 3), (3, 4) and
+  (5, 3), the block period is up to 8 cycles over the bound, within the
+  interface's allowance of 24 but not exact; the (5, 3) tie is not simulated.
+- The bench cannot tell apart a register port that lacks only the `reg_ack`
+  guard on the response level, because the idle-state guard alone already
+  refuses a stale response.
+- The tile's internal assertions arm on the first edge at which `bc_reset` is
+  high. After power-up that value is arbitrary, so they could arm before a
+  reset has reached the tile; the top's assertions wait for four edges of
+  reset, and no tile assertion has fired early in the runs so far.
+- The four-state check decides on `sp_ready`, `ntt_valid`, `reg_ack` and
+  `reg_err`. `scan_out` is unknown after reset in the netlists, because the
+  chains end on flops without reset, and is reported but not judged.
+- The route stage was corrected (rerouting the nets that slew repair splits
+  before setup repair) after the tile database of r07 was built, so `make`
+  rebuilds the tile from its route stage; r07's figures are from the previous
+  route script.
 
 ## Tools
 
@@ -70,9 +73,11 @@ the design off. The ASAP7 platform is read in place from `$FLOW_HOME`.
 
 | Command | Does |
 |---|---|
-| `make test` | the checks run on every change (CI): model tests, `signoff` lock, design, bench and mutants at both levels, the tile flow through placement with its floorplan targets, and `signoff --early` at both levels |
+| `make test` | the checks run on every change (CI): model tests, `signoff` lock, design, bench, coverage and mutants at both levels, the tile flow through placement with its floorplan targets, and `signoff --early` at both levels |
 | `make place` | synthesis, floorplan, power grid, scan and placement of both levels |
-| `make signoff` | every level to GDS, the full sign-off at both levels, then the project's own scripts (four-state reset, scan shift, flat timing, targets) |
+| `make` | every level to GDS and the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of the tile (`build/bcu_tile`) and of the top (`build/bcu_top/eco`); the SDCs are in `constraints/` |
+| `make signoff` | the views above, the full sign-off at both levels, then the project's own scripts (four-state reset, scan shift, flat timing, targets) |
+| `make power-sources` | regenerates the top's IR source points in `signoff/bcu_top.toml` from its routed M7 straps |
 
 Test inputs written by the project are in `tests/cases/` (made by
 `model/make_cases.py`).
