@@ -156,10 +156,13 @@ proc trace_chain {input output} {
         incr length
         set next [[$inst findITerm QN] getNet]
       } elseif {([string match BUF* $master] || [string match DLL* $master] || [string match HB* $master]) && $pin in {A D}} {
+        # repair can leave a buffer with nothing on its output beside the chain
+        set out [[output_iterm $inst] getNet]
+        if {$out eq "NULL" || [llength [$out getITerms]] + [llength [$out getBTerms]] < 2} continue
         if {[string match DLL* $master]} {
           incr latches
         }
-        set next [[output_iterm $inst] getNet]
+        set next $out
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         set next [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
         lappend visited [$inst getName]

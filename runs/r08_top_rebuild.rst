@@ -1,0 +1,66 @@
+r08: top rebuilt with the r06 fixes
+===================================
+
+The top was rebuilt from synthesis with the fixes of r06 (broadcast root at
+the middle of the north band, merges gathered per half, lockup latches
+clocked from the tiles' pins, ``scan_out[7:0]`` on the east edge) on the
+tile views of r07. Three problems came up on the way to the route, each found
+in a trial stage run before the flow was changed.
+
+Clock trunks in the north band
+------------------------------
+
+At global route a trunk leg of a whole tile pitch took 130 to 140 ps in the
+north band against 65 ps estimated, while the south band's legs matched their
+estimate. ``input_slice[1]`` was clocked 200 ps late (760 ps at SS) and
+``sp_data`` to its pin registers missed hold by 116 ps at FF::
+
+     2   56.3   60.4  139.8  452.2 ^ clk_north_trunk_2_0/Y (BUFx12f_ASAP7_75t_L)
+     2   31.3   47.0  130.9  583.1 ^ clk_north_trunk_3_0/Y (BUFx12f_ASAP7_75t_L)
+
+Every leg of a tile pitch now has a repeater halfway, and the delay stages
+balance the groups' mean arrivals on global-route parasitics instead of
+placement estimates. In the trial the north legs then took 36 to 56 ps and
+the groups came within 24 ps of each other.
+
+Repair at global route
+----------------------
+
+Slew repair at global route split 137 long wires. Its new nets were routed
+around the full bands through the channels, and setup repair on those
+estimates drove the worst slack from -73 ps to -975 ps (one broadcast bit's
+buffer drove 135.7 fF). With the split nets routed again before setup repair
+it was still -766 ps. The same database read with placement estimates showed
+-30 ps. The top now goes from global route to detailed routing without
+repair, and a scripted stage (``flow/lib/timing_eco.tcl``) repairs slew,
+setup and hold on the routed database with extracted parasitics, clears the
+wires of every net that changed and routes them again.
+
+Supply straps
+-------------
+
+``signoff --only ir`` on the r06 layout, with the source points moved onto
+the straps, read 1.90% on VDD and 1.95% on VSS (limit 1.5%), worst at the
+tiles. The analysis draws each tile's current at the tile's centre, and the
+drop grew with the distance from that centre to the nearest strap of the
+rail:
+
+====== =================== =========
+Tile   centre to VSS strap VSS drop
+====== =================== =========
+0      0.87 um             8.9 mV
+2      1.3 um              9.9 mV
+4      1.7 um              10.8 mV
+3      3.9 um              13.5 mV
+1      4.3 um              13.7 mV
+====== =================== =========
+
+The M7 straps were 10.8 um apart, which does not divide the tile pitch of
+113.184 um. They now come in VDD and VSS pairs every 9.432 um, a twelfth of
+the tile pitch, with one pair centred over each tile, and the chip's feed
+rows are at y = 6 + 20k um, which every strap now reaches.
+
+Result
+------
+
+RESULT
