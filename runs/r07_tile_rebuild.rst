@@ -65,3 +65,9 @@ clock slew                  24.9 ps
 DRC                         0 beyond the stock markers (10,440)
 coverage, mutants           100% lines and branches, 90% of the draw
 =========================== ==========================
+
+The route stage was then corrected (the nets that slew repair splits are
+routed again before setup repair) and the tile rebuilt from it. Its reports
+gave the same figures (+60.7 ps, +10.5 ps, 53,171 cells), and the whole
+sign-off, run again on that database, gave SIGNOFF PASS with its figures
+within 2% of the record.

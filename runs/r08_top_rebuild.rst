@@ -63,4 +63,23 @@ rows are at y = 6 + 20k um, which every strap now reaches.
 Result
 ------
 
-RESULT
+============================== =========== ========= ========= ========
+Stage                          SS WNS (ps) TNS (ps)  FF hold   Cells
+============================== =========== ========= ========= ========
+clock tree                     -1.8        -28       +8.5      17,458
+global route, no repair        -73.1       -145      -14.4     27,294
+routed, extracted              -22.6       -388      +0.8      27,294
+after the timing stage, final  -85.1       -551      +7.3      27,414
+============================== =========== ========= ========= ========
+
+The route went from 6,832 violations to 805, 394, 11 and 0. The timing stage
+added 51 slew buffers and 39 hold buffers and fixed setup on extracted
+parasitics; with every wire routed again (6,756 to 0 violations) setup came
+out 62 ps worse than before it, because the new routes differ: the worst path
+now runs from ``u_broadcast/top_reset`` in the north band to the output merge
+in the south band, launched 118 ps after it is captured, with a BUFx2 driving
+37 fF at 243 ps of slew on the way. The first try of that stage kept the old
+wires of the changed nets and reached 450,000 router markers in its first
+pass; it was stopped.
+
+SIGNOFF_RESULT

@@ -108,3 +108,13 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router and deck)
      - 6,877
      - `r07_tile_rebuild.rst`
+   * - r08
+     - top
+     - routed, timing stage, GDS, whole sign-off
+     - -85.1
+     - -551
+     - +7.3 (FF, flow); sign-off hold passes
+     - none
+     - 0 (router)
+     - 3,367
+     - `r08_top_rebuild.rst`

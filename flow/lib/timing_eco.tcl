@@ -14,17 +14,6 @@ foreach corner $corners {
 }
 report_timing_stage 5_3_routed
 
-# connections and places before the repair
-set block [ord::get_db_block]
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
-
 # Slew, setup and then hold where the routed wires and clocks left a miss. The route
 # stage repairs hold on placement parasitics, which at the top put the north band's
 # clock up to 60 ps early.
@@ -37,35 +26,18 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental
 
-# the router keeps a net's old wires unless they are removed, so every net whose pins
-# changed or moved is cleared for detailed routing
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
-    dict set moved $name 1
-  }
-}
+# Every signal wire is removed and routed again from the updated global routes. Kept,
+# the old wires of the changed nets met the new ones in 450,000 markers at the router's
+# first pass.
 set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "eco: [dict size $moved] cells placed or moved, wires of $cleared nets cleared"
+puts "eco: wires of $cleared nets cleared"
 detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # fill and supply connections as the route stage leaves them

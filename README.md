@@ -10,9 +10,9 @@ identical hardened tiles (`bcu_tile`, six 256x32 SRAMs each) and a top level
 
 ![routed tile](doc/images/bcu_tile_route.png)
 
-The routed tile (107 x 140 um): residue buffer SRAMs at the west and east
-edges, the two constant banks back to back in the centre. The routed strip is
-in [doc/images/bcu_top_route.png](doc/images/bcu_top_route.png).
+The routed tile of run r05 (107 x 140 um): residue buffer SRAMs at the west and
+east edges, the two constant banks back to back in the centre. The routed
+strip of run r08 is in [doc/images/bcu_top_route.png](doc/images/bcu_top_route.png).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); integration notes are in
@@ -23,11 +23,17 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 The design is **not signed off**.
 
-TOP_STATUS
+Both levels are routed to GDS with no router marker. The top's whole sign-off
+(run r08) passes LVS, equivalence, crossings, placement, routing, parasitics,
+constraints and hold, and misses setup by 85 ps at SS, the slew limit on 34
+pins, port skew (61 ps of 50) and the clock slew at the lockup latches; each
+miss stands in `signoff/pending` with its figure. TOP_REST
 
-The tile passes its whole sign-off: every one of the 27 checks that apply,
-with its figures recorded in `runs/signoff.csv` (run r07). The tile's own
-scan shift simulation passes on its routed netlist (8 chains, 4,758 flops).
+The tile is signed off: `signoff run signoff/bcu_tile.toml` gives SIGNOFF
+PASS (28 checks, its figures recorded in `runs/signoff.csv`; run r07, repeated
+on the tile rebuilt with the current route stage, which gave the same
+figures). Its scan shift and four-state simulations pass on the routed
+netlist.
 
 RTL freeze: the RTL is frozen at commit `a2160d7`. A later RTL change needs a
 reason from a report, a review finding or a failing test, stated in its
@@ -40,7 +46,22 @@ configurations and its own figures).
 Figures below come from commit `FIGURES_COMMIT` and the runs named in
 [runs/runs.rst](runs/runs.rst).
 
-TARGETS_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns | tile: setup +60.7 ps in sign-off; top: -85.1 ps (285 endpoints), flat -85 ps | r07, r08 |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | tile +14.0 ps (FF); top passes at every corner and mode, flat +11 ps (FF) | r07, r08 |
+| register port | 200 MHz, 2.25 ns each way | in the SDC; met at both levels | r08 |
+| scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; `ntt_valid` 6.3 ps short at SS | r08 |
+| outline | about 6:1 | 913.8 x 152.0 um, 6.01:1 | r08 |
+| tile utilization | 52% | 52.0% at the floorplan, 50.8% placed, 56.0% routed (hold buffers and clock tree) | r07 |
+| channels between tiles | at most 12 um | 6.05 um | r08 |
+| routing layers | tile M6, top M7 | tile within M6, top within M7 (sign-off routing check) | r07, r08 |
+| SLVT share | at most 28% of cells | tile 0.1%, top 0.3% | r07, r08 |
+| static IR drop, 1.5 mW per SRAM | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.49% (VDD); TOP_IR | r07, r08 |
+| latency, final accumulate to `ntt_data` | at most 13 cycles | 10, asserted in the RTL on every residue | bench |
+| throughput, 2^16 coefficients, k = 4, n_t = 24 | at most 600,000 cycles | 589,948 | bench `test=workload` |
+| power, sustained workload | (no target) | tile 47.1 mW (26.0 mW of it SRAMs); TOP_POWER | r07, r08 |
+| cells | 26,000 a tile, 14,000 top (planned) | 53,171 a tile routed (47,124 at synthesis), 27,414 top routed | r07, r08 |
 
 Known weaknesses:
 
@@ -57,10 +78,9 @@ Known weaknesses:
 - The four-state check decides on `sp_ready`, `ntt_valid`, `reg_ack` and
   `reg_err`. `scan_out` is unknown after reset in the netlists, because the
   chains end on flops without reset, and is reported but not judged.
-- The route stage was corrected (rerouting the nets that slew repair splits
-  before setup repair) after the tile database of r07 was built, so `make`
-  rebuilds the tile from its route stage; r07's figures are from the previous
-  route script.
+- The placed top has 43 cells whose outputs drive nothing (synthesis keeps
+  logic on module outputs that the parent leaves open, for example in the
+  slices' queue control), and the clock tree adds load cells of its own.
 
 ## Tools
 
