@@ -141,6 +141,7 @@ power-sources: final-top
 
 TILE_SO := build/so_tile_full
 TOP_SO := build/so_top_full
+TOP_IR_SO := build/so_top_full
 CHECKS := build/checks
 
 .PHONY: own-checks four-state scan-shift-tile scan-shift-top flat-timing targets
@@ -168,4 +169,5 @@ flat-timing:
 targets:
 	python3 scripts/targets.py --tile-placed-db build/bcu_tile/3_place.odb --tile-db build/bcu_tile/6_final.odb \
 	  --top-db $(TOP_FINAL)/6_final.odb --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json \
+  --top-ir-report $(TOP_IR_SO)/report.json \
 	  --tile-sdc constraints/bcu_tile_func.sdc constraints/bcu_tile_shift.sdc --top-sdc constraints/bcu_top_func.sdc constraints/bcu_top_shift.sdc

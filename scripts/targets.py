@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--top-db", help="the top's final database")
     parser.add_argument("--tile-report", help="report.json of the tile's sign-off run")
     parser.add_argument("--top-report", help="report.json of the top's sign-off run")
+    parser.add_argument("--top-ir-report", help="report.json of a top run whose IR drop counts the tiles' power (default: --top-report)")
     parser.add_argument("--tile-sdc", nargs="+", default=[], help="the tile's constraints, every mode")
     parser.add_argument("--top-sdc", nargs="+", default=[], help="the top's constraints, every mode")
     args = parser.parse_args()
@@ -176,7 +177,7 @@ def main():
     limit = f"<= {IR_LIMIT_PCT:g}%"
     try:
         tile_rails = ir_drops(args.tile_report)
-        top_rails = ir_drops(args.top_report)
+        top_rails = ir_drops(args.top_ir_report or args.top_report)
         for rail in sorted(set(tile_rails) | set(top_rails)):
             if rail not in tile_rails or rail not in top_rails:
                 cannot_run(f"IR drop {rail}, tile + top", limit, f"no figure for {rail} in the {'tile' if rail not in tile_rails else 'top'} report")
