@@ -366,7 +366,7 @@ builder fills in below each band leaf and the west block's buffer. A tile's
 registers see its clock its own insertion delay after the ``clk`` pin (from
 the tile's slow view), so delay stages are added at the head of whichever
 group is earliest until the mean arrivals of the tiles' registers, both bands
-and the west block agree within 12.5 ps. The lockup latches ahead of each tile
+and the west block agree within 12.5 ps on global-route parasitics. The lockup latches ahead of each tile
 are clocked from that tile's ``clk`` pin net through one buffer, so they open
 half a cycle after the tile's pin edge, well before its registers sample.
 ``reg_clk`` has a tree of its own from the west edge.

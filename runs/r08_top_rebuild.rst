@@ -63,6 +63,10 @@ rows are at y = 6 + 20k um, which every strap now reaches.
 Result
 ------
 
+The stages after the clock tree were run with the Makefile's commands outside
+make, while the tile was rebuilt from its corrected route stage, and the top's
+sign-off reads that rebuilt tile (the same figures as before).
+
 ============================== =========== ========= ========= ========
 Stage                          SS WNS (ps) TNS (ps)  FF hold   Cells
 ============================== =========== ========= ========= ========
@@ -82,4 +86,27 @@ in the south band, launched 118 ps after it is captured, with a BUFx2 driving
 wires of the changed nets and reached 450,000 router markers in its first
 pass; it was stopped.
 
-SIGNOFF_RESULT
+``signoff run signoff/bcu_top.toml`` on this database (-j 4, 50 minutes)
+gave SIGNOFF FAIL with 25 checks passed:
+
+=========== ===================================================================
+Check       Result
+=========== ===================================================================
+slack       setup func SS -85.1 ps (285 of 7,026 endpoints, -5.90 ns), recovery
+            of ``u_core_reset_sync`` from ``rst_n`` -21.8 ps, output
+            ``ntt_valid`` -6.3 ps; hold passes (+58.9 ps SS, +11.1 ps FF)
+electrical  34 pins over the 0.32 ns slew limit at SS, worst 0.788 ns
+clocks      port skew 60.8 ps (limit 50); clock slew 86.5 ps at TT at the
+            lockup latches (limit 60)
+levels      failed: this run had no entry for the tile's own run; a second run
+            of power, ir and levels with it passed
+record      no figures recorded for the top yet
+drc         pass (0 beyond 110,502 stock markers, 295 of 1,472 windows)
+ir          1.02% VDD and 1.01% VSS with the tiles' 47.07 mW each (second
+            run); 0.45% in the full run, which counted only the top's cells
+=========== ===================================================================
+
+Own checks on these netlists: four-state passes, flat timing gives -85 ps
+(func SS) and -21 ps (shift SS) with hold passing, targets pass (IR summed
+1.51% VDD, 1.49% VSS), and the scan shift simulation of the top had not
+finished when this record was written.

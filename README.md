@@ -24,10 +24,16 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 The design is **not signed off**.
 
 Both levels are routed to GDS with no router marker. The top's whole sign-off
-(run r08) passes LVS, equivalence, crossings, placement, routing, parasitics,
-constraints and hold, and misses setup by 85 ps at SS, the slew limit on 34
-pins, port skew (61 ps of 50) and the clock slew at the lockup latches; each
-miss stands in `signoff/pending` with its figure. TOP_REST
+(run r08) passes 25 checks, among them LVS, DRC, equivalence, RTL match,
+crossings, gate simulation, bench, mutants, coverage, power, IR drop and hold
+at every corner and mode. It misses setup by 85.1 ps at SS (285 endpoints),
+recovery of the core reset synchronizer by 21.8 ps, the slew limit on 34 pins,
+port skew (61 ps of 50) and the clock slew at the lockup latches (86.5 ps of
+60). Its levels check ran without the tile's report in that run and passed in
+a second run of power, IR and levels that counts the tiles' power. Each miss
+stands in `signoff/pending` with its figure. The main cause is the clock
+balance after routing: the north band's registers are clocked up to 118 ps
+after the south band's.
 
 The tile is signed off: `signoff run signoff/bcu_tile.toml` gives SIGNOFF
 PASS (28 checks, its figures recorded in `runs/signoff.csv`; run r07, repeated
@@ -43,7 +49,7 @@ the bench and the mutants.
 Not done yet: the round-to-nearest revision (its ECO, its sign-off
 configurations and its own figures).
 
-Figures below come from commit `FIGURES_COMMIT` and the runs named in
+Figures below come from commit `beefec5` (both databases were built from the flow as it stands there, unchanged since `73bba80`) and the runs named in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
@@ -57,10 +63,10 @@ Figures below come from commit `FIGURES_COMMIT` and the runs named in
 | channels between tiles | at most 12 um | 6.05 um | r08 |
 | routing layers | tile M6, top M7 | tile within M6, top within M7 (sign-off routing check) | r07, r08 |
 | SLVT share | at most 28% of cells | tile 0.1%, top 0.3% | r07, r08 |
-| static IR drop, 1.5 mW per SRAM | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.49% (VDD); TOP_IR | r07, r08 |
+| static IR drop, 1.5 mW per SRAM | 2.5% per rail (tile 1.0%, top 1.5%) | tile 0.49% (VDD); top 1.02% (VDD), 1.01% (VSS) with the tiles' power; summed 1.51% and 1.49% | r07, r08 |
 | latency, final accumulate to `ntt_data` | at most 13 cycles | 10, asserted in the RTL on every residue | bench |
 | throughput, 2^16 coefficients, k = 4, n_t = 24 | at most 600,000 cycles | 589,948 | bench `test=workload` |
-| power, sustained workload | (no target) | tile 47.1 mW (26.0 mW of it SRAMs); TOP_POWER | r07, r08 |
+| power, sustained workload | (no target) | tile 47.1 mW (26.0 mW of it SRAMs); top 386.7 mW with the eight tiles | r07, r08 |
 | cells | 26,000 a tile, 14,000 top (planned) | 53,171 a tile routed (47,124 at synthesis), 27,414 top routed | r07, r08 |
 
 Known weaknesses:
