@@ -38,8 +38,14 @@ after the south band's.
 The tile is signed off: `signoff run signoff/bcu_tile.toml` gives SIGNOFF
 PASS (28 checks, its figures recorded in `runs/signoff.csv`; run r07, repeated
 on the tile rebuilt with the current route stage, which gave the same
-figures). Its scan shift and four-state simulations pass on the routed
-netlist.
+figures). Its scan shift simulation passes on its routed netlist.
+
+The project's own checks on the routed netlists of r07 and r08: the
+four-state simulation passes, the targets that `signoff` does not measure
+pass (IR drop of both levels summed, utilization, aspect, channels, SLVT
+share), flat timing across both levels gives -85 ps in func and -21 ps in
+shift at SS with hold met, and the top's scan shift simulation (about 100
+minutes) had not finished for r08; it passed on the routed top of r06.
 
 RTL freeze: the RTL is frozen at commit `a2160d7`. A later RTL change needs a
 reason from a report, a review finding or a failing test, stated in its
