@@ -113,7 +113,7 @@ fast corner. Area is standard-cell area without the macros.
      - routed, timing stage, GDS, whole sign-off
      - -85.1
      - -551
-     - +7.3 (FF, flow); sign-off hold passes
+     - +11.1 (FF, sign-off)
      - none
      - 0 (router)
      - 3,367
