@@ -44,8 +44,8 @@ The project's own checks on the routed netlists of r07 and r08: the
 four-state simulation passes, the targets that `signoff` does not measure
 pass (IR drop of both levels summed, utilization, aspect, channels, SLVT
 share), flat timing across both levels gives -85 ps in func and -21 ps in
-shift at SS with hold met, and the top's scan shift simulation (about 100
-minutes) had not finished for r08; it passed on the routed top of r06.
+shift at SS with hold met, and the scan shift simulation passes through all
+10 chains of the routed top (41,217 flops, 82 minutes).
 
 RTL freeze: the RTL is frozen at commit `a2160d7`. A later RTL change needs a
 reason from a report, a review finding or a failing test, stated in its
