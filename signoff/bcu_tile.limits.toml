@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 52% utilization, fixed at RTL freeze: 107.136 x 140.130 um
+[[goal]]
+figure = "die_area_um2"
+max = 15100

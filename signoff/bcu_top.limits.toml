@@ -73,3 +73,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_poly_cycles"
 max = 600000
+
+# outline of the strip at about 6:1 around eight tiles at 52%, fixed at RTL freeze: 913.842 x 152.010 um
+[[goal]]
+figure = "die_area_um2"
+max = 139000
