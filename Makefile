@@ -102,7 +102,7 @@ final-tile: route-tile
 
 # the routed tile's views replace the placed abstract that the top's first placement used
 views-tile: final-tile abstract-tile
-	$(call stage,build/bcu_tile/bcu_tile_FF.spef,build/bcu_tile/6_final.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl,build/bcu_tile/logs/views.log,$(TILE_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
+	$(call stage,build/bcu_tile/bcu_tile_FF.spef,build/bcu_tile/6_final.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl $(LIB)/view_derate.tcl,build/bcu_tile/logs/views.log,$(TILE_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
 
 cts-top: views-tile place-top
 	$(call stage,build/bcu_top/4_cts.odb,build/bcu_top/3_place.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl flow/bcu_top/setup.tcl flow/bcu_top/clock.tcl,build/bcu_top/logs/4_cts.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
@@ -125,7 +125,7 @@ final-top: eco-top final-tile
 
 # the top's hand-off views, written like the tile's, one corner a session
 views-top: final-top
-	$(call stage,$(TOP_FINAL)/bcu_top_FF.spef,$(TOP_FINAL)/6_final.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_TT.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl,build/bcu_top/logs/views.log,$(TOP_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
+	$(call stage,$(TOP_FINAL)/bcu_top_FF.spef,$(TOP_FINAL)/6_final.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_TT.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl $(LIB)/view_derate.tcl,build/bcu_top/logs/views.log,$(TOP_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
 
 # GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; the SDCs are in constraints/
 views: views-tile views-top

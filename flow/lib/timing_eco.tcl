@@ -279,14 +279,6 @@ proc balance_leaves {pass} {
 # tree latency at the input's reference pin, so the stage gives it the shift period.
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
 
-# The tile's Liberty views are timed without the on-chip variation derate, so a path into
-# a tile's input pin is seen about 5% of the tile's own clock and data delay too long in
-# the flat netlist (head_valid of input_slice[2] to u_tile2 in_ready_q: 0 ps at the top,
-# -41.2 ps flat, r10). The stage repairs those paths with that much more uncertainty.
-if {[llength [get_cells -quiet -filter "ref_name == $tile_master" *]]} {
-  set_clock_uncertainty -setup 75 [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *] -filter "name == clk"]
-}
-
 remove_fillers
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
@@ -336,6 +328,7 @@ for {set pass 2} {$pass <= $eco_passes} {incr pass} {
   global_route -start_incremental
   balance_leaves $pass
   upsize_slew_drivers $pass
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 15 -repair_tns 100
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
   detailed_placement
