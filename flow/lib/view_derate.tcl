@@ -56,3 +56,47 @@ proc derate_view_checks {lib derated nominal report input_slew clock_ports clock
   close $stream
   puts "view: $changed setup and hold arcs given the derates' share"
 }
+
+# moves each output's clock-to-output tables by the difference between its earliest
+# and its latest path, so that a view written for hold times the earliest one
+proc shift_output_arcs {lib shifts report} {
+  set stream [open $lib]
+  set lines [split [read $stream] "\n"]
+  close $stream
+
+  set pin ""
+  set edge ""
+  set changed 0
+  set table {}
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
+      set edge ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set edge ""
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set edge ""
+    } elseif {$edge ne "" && [dict exists $shifts $pin $edge] && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent numbers]} {
+      set shift [dict get $shifts $pin $edge]
+      set moved [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+      set line [format {%svalues("%s");} $indent [join $moved ,]]
+      lappend table [format "%-16s %-4s %8.1f" $pin $edge $shift]
+      incr changed
+      set edge ""
+    }
+    lappend result $line
+  }
+  if {$changed == 0} {
+    error "view $lib: no clock-to-output arc found"
+  }
+
+  set stream [open $lib w]
+  puts -nonewline $stream [join $result "\n"]
+  close $stream
+  set stream [open $report w]
+  puts $stream [format "%-16s %-4s %8s" pin edge shift]
+  puts $stream [join $table "\n"]
+  close $stream
+  puts "view: $changed clock-to-output tables moved to the earliest path"
+}

@@ -80,10 +80,37 @@ foreach kind {cell_delay net_delay} {
 set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram7_256x32]
 set nominal [check_values $data_inputs]
+
+# A clock-to-output arc holds one delay, the latest path's. The fast view, which
+# times hold, gives each output its earliest path instead (out_valid's is 70 ps
+# shorter at FF).
+proc output_arrival {port edge delay} {
+  set paths [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+}
+set shifts {}
+if {$corners eq "FF"} {
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set latest [output_arrival $name $edge max]
+      set earliest [output_arrival $name $edge min]
+      if {$latest ne "" && $earliest ne ""} {
+        dict set shifts $name $edge [expr {$earliest - $latest}]
+      }
+    }
+  }
+}
 source $repo/flow/lib/view_derate.tcl
 derate_view_checks $build/${design}_$corners.lib $derated $nominal $build/reports/view_derate_$corners.txt \
   [dict get $view_input_slew $corners max] $clock_ports [dict get $view_clock_slew $corners max]
 if {$corners eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
   write_verilog -remove_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]] $build/$design.v
+}
+if {[dict size $shifts] > 0} {
+  shift_output_arcs $build/${design}_$corners.lib $shifts $build/reports/view_outputs_$corners.txt
 }
