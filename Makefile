@@ -130,10 +130,17 @@ views-top: final-top
 # GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; the SDCs are in constraints/
 views: views-tile views-top
 
+# both levels' sign-off side by side, 6 and 8 threads, then the project's own scripts
+.PHONY: signoff-tile signoff-top
 signoff: views-tile views-top
-	signoff run signoff/bcu_tile.toml -j $(THREADS) --out build/so_tile_full
-	signoff run signoff/bcu_top.toml -j $(THREADS) --out build/so_top_full
+	$(MAKE) -j 2 signoff-tile signoff-top
 	$(MAKE) -k -j 4 own-checks THREADS=2
+
+signoff-tile:
+	signoff run signoff/bcu_tile.toml -j 6 --out build/so_tile_full
+
+signoff-top:
+	signoff run signoff/bcu_top.toml -j 8 --out build/so_top_full
 
 # the top's IR source points, on its M7 straps where the chip's M8 straps cross them
 .PHONY: power-sources
