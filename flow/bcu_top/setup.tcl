@@ -38,8 +38,10 @@ set picture_detail {0 0 240 152}
 
 # Hold margin at the route stage's repair on placement parasitics. The routed clock took
 # about 30 ps of it in r06. The shift paths between band flops need about 5,600 buffers
-# for it, more than 30% of the top's cells.
-set route_hold_margin 40
+# for it, more than 30% of the top's cells. With the tiles' hold arcs derated (r12), 40 ps
+# left the 4.9 um bands 59 edges over capacity after 100 global-route iterations, so the
+# timing stage repairs the last 10 ps on extracted wires.
+set route_hold_margin 30
 set route_hold_buffer_percent 60
 
 # No repair at global route. Buffers added there found the bands full and were routed
