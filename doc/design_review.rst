@@ -111,3 +111,119 @@ C2.
 Noted, not faults: the sign-off's utilization figure counts macros, so the
 tile's 52% of standard cells over the free core reads higher there. The late
 change needs about 100 to 150 cells a tile against the limit of 200.
+
+Round-to-nearest revision
+-------------------------
+
+The plan of the round-to-nearest revision was reviewed in the same way, from
+the requirements and the plan alone, by working cases through it: the rounding
+arithmetic at k = 1, 2, 4 and 8 at the edge values of x, the bank port
+schedule at every k and n_t, the start register's timing, the cell count
+against the frozen netlist, and the ECO's clock, scan, views and tests. Where
+a fact of the frozen design decided a case, it was looked up in the routed
+base tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The plan counts no cells for lane 0's start-value select, taking it to
+       survive synthesis with its start value on tie cells. A lane
+       synthesized flat with a zero start value has no select, so each of
+       bits 27:0 would need a gate replaced on the accumulate loop: 137 cells,
+       227 with the 90 left for repair, against 200.
+     - high
+     - The select needs no fix, because the tile is synthesized with its
+       hierarchy kept and the routed base holds all 64 select gates of lane
+       0, each with its start-value input on a TIELOx1 cell of its own. The
+       count was still cut to 85 added cells (one AOI22 a bit in the start
+       register), the limit is a goal of the revision's
+       sign-off, and the start register's paths were timed on the routed
+       base (346 ps setup at SS, 55 ps hold at FF, estimates).
+     - open: sign-off of ``bcu_tile_rne`` (frozen figures against the
+       200-cell goal, setup and hold at SS and FF)
+   * - N2
+     - Software that shifts x_r by h like the source limbs. At k = 2 with
+       p = (134217757, 134217773), m_r = 264241223, q_0 = 251658263 and
+       a = 7P + x, the nearest quotient is 8 at x = h + 1 and at x = P - 1,
+       but (x_r + h) mod m_r gives alpha = m_r - 1 and 12582967 at h + 1,
+       and 7 at P - 1.
+     - medium
+     - Both documents state that the redundant residue is that of the
+       shifted value, derived from a + h as x_r is from a, and that adding h
+       to x_r is wrong whenever x + h >= P.
+     - model test ``test_round_redundant_residue`` (k = 2 and k = 8,
+       x = h + 1 and x = P - 1)
+   * - N3
+     - The base pipeline text reads as an accumulate five cycles after the
+       issue, while the revision's schedule has the select read the start
+       register four cycles after it. At k = 1, n_t = 4 over three blocks
+       with ROUND set, a select that read it at issue + 5 would give 11 of
+       96 slots the next target's init_j, and one at issue + 3 would give 12
+       slots the previous target's.
+     - medium
+     - The plan states that the select samples ``start_value`` in cycle
+       I + 4 of an issue in I, when ``accumulate_first`` (the fourth stage
+       of ``first``) is high, and derives the load at the end of T + 3 from
+       that cycle.
+     - open: assertion in the revision's bench that lane 0's start register
+       holds init_j at every first accumulate; bench run at k = 1,
+       n_t = 36 over several blocks with distinct init_j
+   * - N4
+     - Nothing holds the change to 200 cells. A legalization over the whole
+       tile after the ECO moves existing cells, and each one counts. The
+       space kept free beside lane 0 is not in the floorplan.
+     - medium
+     - The ECO locks every existing instance while it legalizes the new
+       ones, and the revision's sign-off has a frozen table against the
+       routed base and a goal on cells added, removed, resized and moved.
+       No space was set aside, but the routed base has 140 um2 free among
+       lane 0's weight registers and 59 um2 around the select gates, against
+       about 17 um2 of new cells.
+     - open: sign-off of ``bcu_tile_rne`` (frozen check and cell goal)
+   * - N5
+     - The revised top timed against the base tile's views never checks the
+       new paths from its broadcast registers (``bc_valid``, ``bc_cmd``,
+       ``bc_addr[3:0]``, ``bc_data[0]``) to ROUND.
+     - medium
+     - The revised tile's views are written by the base's view writer,
+       ``bcu_top_rne`` is timed and signed off against them, flat timing
+       runs across both levels of the revision, and its hand-off holds the
+       same views as the base revision's.
+     - open: sign-off of ``bcu_top_rne`` on the revised views; flat timing
+       of the revision at SS and FF
+   * - N6
+     - With clock leaves and scan positions left open, 32 new flops could
+       land on the leaf beside the accumulator, 32 more sinks on one frozen
+       leaf, and the chains would no longer be balanced for the scan shift
+       simulation and the scan target check.
+     - low
+     - Each new flop joins the leaf of its nearest existing flop, at most
+       one to a leaf, so no leaf drives more than the base's largest count
+       of 12 sinks. The 32 new flops are shared out four to a
+       chain, which keeps the chains within one flop (598 or 599).
+     - open: clocks and electrical checks in the sign-off of
+       ``bcu_tile_rne`` at every corner and mode; scan shift simulation
+       through every chain of the revision; scan target script on the
+       revision's database
+   * - N7
+     - The plan does not say how the revision is verified. An equivalence
+       proof over lane 0's 64-bit sum could pass a false property on the
+       installed Yices, the bench change has no place, and no reset test
+       covers ROUND.
+     - low
+     - The plan names the equivalence check (against the patched RTL's
+       synthesis, with any proof of its own on smtbmc z3 or abc pdr with
+       aigsmt z3), puts the bench change in a patch in ``eco/``, and lists
+       the ROUND runs: each reset alone in mid-operation with ROUND set, a
+       TILE_CONFIG write in the first cycle after each reset, and each reset
+       at its minimum length alone, together and in each cycle of a
+       TILE_CONFIG write's crossing.
+     - open: those bench runs of the revision; equivalence check of
+       ``bcu_tile_rne``

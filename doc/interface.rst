@@ -238,15 +238,15 @@ Resets
 Both resets are asserted asynchronously and released through a synchronizer
 in their own clock. Both clocks must run while either reset is low.
 
-=========== ======================================= ==========================================
-Reset       Minimum low time                        Clears
-=========== ======================================= ==========================================
-``rst_n``   32 ``clk`` cycles and 8 ``reg_clk``     every register of the core, both bus
-            cycles, whichever is longer             paths, the operation in progress, and
-                                                    OPERATION, BLOCKS, STATUS and ERROR
-``reg_rst_n`` 4 ``reg_clk`` cycles                  the register port's own state and any
-                                                    access in progress on it
-=========== ======================================= ==========================================
+============= ======================================= ==========================================
+Reset         Minimum low time                        Clears
+============= ======================================= ==========================================
+``rst_n``     32 ``clk`` cycles and 8 ``reg_clk``     every register of the core, both bus
+              cycles, whichever is longer             paths, the operation in progress, and
+                                                      OPERATION, BLOCKS, STATUS and ERROR
+``reg_rst_n`` 4 ``reg_clk`` cycles                    the register port's own state and any
+                                                      access in progress on it
+============= ======================================= ==========================================
 
 The constant banks keep their contents through both resets.
 
@@ -283,3 +283,60 @@ the core has dropped its response to the abandoned one. The core, the buses
 and an operation in progress are not disturbed.
 
 Both resets together behave as the core reset with no access in progress.
+
+Round-to-nearest revision
+-------------------------
+
+The round-to-nearest revision (``bcu_top_rne``) has the ports, register map,
+timing and handshakes of the base revision and gives TILE_CONFIG bit 0 a
+function, ROUND. With ROUND clear its results are those of the base
+revision. With ROUND set, every residue of an operation is
+
+   r_j = (init_j + x * P^-1) mod q_j
+
+where init_j is bits 27:0 of BANK0 word 144 + j (bits 31:28 are ignored) and
+x is the value whose residues arrived on ``sp_data``. Every 28-bit init_j
+gives this result exactly. The unit checks neither init_j nor the input. The
+init_j and the shift of the source residues under which r_j rounds an
+accelerator coefficient to the nearest integer are given in the plan's
+section on this revision, and meeting them is the software's part. The
+redundant residue must be that of the same shifted value, as in the base
+revision it is that of x. Adding h = floor(P / 2) to x_r instead is off by
+P mod m_r whenever x + h >= P, and the result is then not specified.
+Throughput and latency do not depend on ROUND.
+
+=============== ============ ===== ========================================== ==========
+Address         Name         Type  Fields                                     Reset
+=============== ============ ===== ========================================== ==========
+0x0100          TILE_CONFIG  W     [0] ROUND: every target sum starts from    ROUND = 0
+                                   init_j, [31:1] reserved
+=============== ============ ===== ========================================== ==========
+
+A write to TILE_CONFIG goes to all eight tiles and is refused while BUSY is 1,
+as every write to the tile configuration space is. So ROUND stays constant
+through an operation, and an operation uses the value that ROUND has when its
+START is accepted. TILE_CONFIG stays write-only: a read returns 0 with
+``reg_err`` low whatever ROUND holds, so software keeps its own copy. ID reads
+the same value in both revisions.
+
+``rst_n`` clears ROUND to 0, and ``reg_rst_n`` alone leaves it unchanged.
+BANK0, and with it every init_j, keeps its contents through both resets.
+
+=================================================== ===============================================
+Case                                                Outcome
+=================================================== ===============================================
+TILE_CONFIG write while BUSY                        refused, ``reg_err``, WRITE_BUSY set, ROUND
+                                                    unchanged
+TILE_CONFIG write acknowledged, then START          the operation uses the new ROUND
+write to 0x0101..0x010F                             accepted, ROUND unchanged
+read of TILE_CONFIG                                 0 with ``reg_err`` low
+``rst_n`` low during a TILE_CONFIG write            ROUND is 0 after the reset, whichever answer
+                                                    the write receives
+``reg_rst_n`` low during a TILE_CONFIG write        ROUND holds either the old or the new value
+                                                    and should be written again
+TILE_CONFIG write raised in the first ``reg_clk``   answered with ``reg_err`` without effect,
+cycle after ``rst_n`` rises                         because the port has not yet seen the reset
+                                                    end. ROUND stays 0.
+TILE_CONFIG write raised in the first ``reg_clk``   carried out and acknowledged normally once the
+cycle after ``reg_rst_n`` rises                     port has left reset. ROUND holds the new value.
+=================================================== ===============================================

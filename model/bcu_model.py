@@ -14,6 +14,7 @@ BEATS_PER_LIMB = 8
 BANK_WORDS = 256
 
 TILE_CONFIG = 0x0100
+TILE_CONFIG_ROUND = 1 << 0
 OPERATION = 0x0001
 BLOCKS = 0x0002
 BANK0_BASE = 0x0200
@@ -168,17 +169,43 @@ class Constants:
         return len(self.targets)
 
 
-def make_constants(k, n_t, rng, low=MODULUS_LOW, high=MODULUS_HIGH, sources=(), accept=None):
+def rounding_shift(sources):
+    return prod(sources) // 2
+
+
+def rounding_init(sources, targets):
+    shift = rounding_shift(sources)
+    whole = prod(sources)
+    return [-shift * pow(whole, -1, target) % target for target in targets]
+
+
+def make_constants(
+    k, n_t, rng, low=MODULUS_LOW, high=MODULUS_HIGH, sources=(), accept=None, rounding=False
+):
     fixed = list(sources)
     moduli = fixed + choose_moduli(k + 1 + n_t - len(fixed), rng, low, high, fixed, accept)
     targets = moduli[k + 1:]
-    init = [rng.randrange(target) for target in targets]
+    if rounding:
+        init = rounding_init(moduli[:k], targets)
+    else:
+        init = [rng.randrange(target) for target in targets]
     return Constants(moduli[:k], moduli[k], targets, init)
 
 
 def residues(constants, value):
     assert 0 <= value < constants.source_product
     return [value % prime for prime in constants.sources], value % constants.redundant
+
+
+# the rest of the accelerator shifts the source residues by floor(P / 2). The
+# redundant residue has to be that of the shifted value, which the unit cannot
+# check.
+def rounding_residues(constants, value):
+    assert value >= 0
+    shift = rounding_shift(constants.sources)
+    shifted = [(value % prime + shift % prime) % prime for prime in constants.sources]
+    redundant = (value + shift) % constants.source_product % constants.redundant
+    return shifted, redundant
 
 
 @dataclass
@@ -302,7 +329,7 @@ def register_writes(constants, bank0, bank1, blocks, round_enable=False):
     assert 1 <= blocks < (1 << 16)
     writes = [(BANK0_BASE + address, word) for address, word in enumerate(bank0)]
     writes += [(BANK1_BASE + address, word) for address, word in enumerate(bank1)]
-    writes.append((TILE_CONFIG, 1 if round_enable else 0))
+    writes.append((TILE_CONFIG, TILE_CONFIG_ROUND if round_enable else 0))
     writes.append((OPERATION, operation_word(constants.k, constants.n_t)))
     writes.append((BLOCKS, blocks))
     return writes
