@@ -283,17 +283,16 @@ remove_fillers
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
-# Pass 1 balances the clock leaves on the route stage's wires, then routes every signal
-# net again from a global route that puts the most critical nets on the upper layers. At
-# the top the nets between the bands took M2 and M3 for up to 160 um, with 500 to 900 ps
-# of slew at their far ends (r09). A router started on a routed database keeps the old
-# wires and assigns tracks to every net again (565,000 markers at 90% of its first pass
-# on the routed r08 top, where it was stopped), so the first pass clears them all.
+# Pass 1 routes every net again, the clock nets included, from a global route that puts
+# the most critical nets on the upper layers. At the top the nets between the bands took
+# M2 and M3 for up to 160 um, with 500 to 900 ps of slew at their far ends (r09). A router
+# started on a routed database keeps the old wires and assigns tracks to every net again
+# (565,000 markers at 90% of its first pass on the routed r08 top, where it was stopped),
+# so the first pass clears them all. The route stage's global route can push clock trunks
+# round the bands (r12: up to 2.2 ns of insertion at SS after 100 congestion iterations),
+# so the leaves are balanced only from pass 2, on this pass's wires.
 extract 5_3_routed_1
 report_timing_stage 5_3_routed_1
-if {[balance_leaves 1] > 0} {
-  detailed_placement
-}
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
