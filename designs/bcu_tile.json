@@ -56,7 +56,7 @@
       "+test=backpressure +case=small +seed=2",
       "+test=backpressure +case=k1_nt24 +seed=3",
       "+test=period +case=full +seed=4",
-      "+test=period +case=k1_nt24,k1_nt24:2 +seed=5",
+      "+test=period +case=k1_nt24,k1_nt24:2,k5_nt3 +seed=5",
       "+test=period +case=k3_nt2,small:3,edge +seed=6",
       "+test=period +case=k1_nt1 +long +seed=7",
       "+test=near +case=near,near:4 +seed=8",

@@ -37,6 +37,7 @@ CASES = [
     Case("tiny", 1, 2, 2, seed=108),
     Case("round_small", 2, 5, 4, seed=109, round_enable=True, band="bottom", stress=True),
     Case("edge", 8, 2, 3, seed=110, band="edge"),
+    Case("k5_nt3", 5, 3, 6, seed=111),
 ]
 
 

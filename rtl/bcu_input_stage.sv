@@ -306,6 +306,8 @@ module bcu_input_stage #(
     if (checks_armed && !reset) begin
       queue_overflow: assert (!(queue_push && queue_count == (POINTER_WIDTH + 1)'(QUEUE_DEPTH)))
         else $error("input queue overflow");
+      ready_while_expected: assert (!in_ready_q || block != block_count)
+        else $error("input stage ready after the last block of its operation");
     end
   end
 endmodule

@@ -206,6 +206,10 @@ module bcu_redundant_pass (
         else $error("redundant product for a slot whose alpha is not yet issued");
       residue_meets_reduced: assert (!(residue_valid && reduced_valid))
         else $error("redundant residue and reduced value in one cycle");
+      alpha_request_up: assert (alpha_valid == (pending != 8'd0))
+        else $error("alpha request %0d with pending slots %08b", alpha_valid, pending);
+      alpha_request_lowest: assert (!alpha_valid || (pending[alpha_slot] && (pending & ((8'd1 << alpha_slot) - 8'd1)) == 8'd0))
+        else $error("alpha request for slot %0d with pending slots %08b", alpha_slot, pending);
     end
   end
 endmodule

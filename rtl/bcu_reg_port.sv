@@ -130,4 +130,12 @@ module bcu_reg_port (
   assign reg_rdata = read_data & {32{port_alive}};
   assign reg_err   = error & port_alive;
 
+  // The port returns to idle, dropping reg_ack, only once the synchronized
+  // response level is low. Both synchronizers restart with the port reset,
+  // and core_running is low until they carry sampled values.
+  always_ff @(posedge reg_clk) begin
+    idle_after_response: assert (!(port_alive && core_running && state == PORT_IDLE && response_seen))
+      else $error("register port idle while the synchronized response level is high");
+  end
+
 endmodule

@@ -560,6 +560,8 @@ module bcu_tile (
     if (checks_armed && !bc_reset) begin
       output_latency: assert (out_valid_q == accumulate_history[9])
         else $error("residue did not leave nine cycles after its final accumulate");
+      idle_buffer_write: assert (running || !(write_valid_0 || write_valid_1))
+        else $error("residue buffer written while the tile is idle");
     end
   end
 

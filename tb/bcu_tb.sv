@@ -583,6 +583,13 @@ module bcu_tb;
     return 4.0 * reg_period;
   endfunction
 
+  // Assertions stay off from power-up until the first core reset of the
+  // minimum length has ended. The tiles' own checks arm at the first edge
+  // with bc_reset high, and that flop's value at power-up is arbitrary.
+  bit assertions_on = 1'b0;
+
+  initial $assertoff;
+
   // resets
   real core_fall_time = -1.0e9;
   real core_rise_time = -1.0e9;
@@ -608,7 +615,12 @@ module bcu_tb;
     rst_n = 1'b1;
     core_rise_time = $realtime;
     core_rise_index = reg_edge_index;
-    if (core_rise_time - fall < core_reset_min() - 0.001) fail("bench: core reset shorter than its minimum");
+    if (core_rise_time - fall < core_reset_min() - 0.001) begin
+      fail("bench: core reset shorter than its minimum");
+    end else if (!assertions_on) begin
+      assertions_on = 1'b1;
+      $asserton;
+    end
   endtask
 
   task automatic port_reset(input real low_time);
