@@ -97,7 +97,7 @@ C2.
        2.25 ns requester delay; a port without the response-level guards
        fails it. A port missing only the ``reg_ack`` guard answers correctly
        (the idle-state guard refuses a stale response), so no port-level
-       test separates it.
+       test separates it; the assertion of L6 fails it in every bench run.
    * - C2
      - The asserting edge of ``rst_n`` enters running ``reg_clk`` logic
        without a synchronizer, so flops can disagree on whether the access
@@ -111,6 +111,140 @@ C2.
 Noted, not faults: the sign-off's utilization figure counts macros, so the
 tile's 52% of standard cells over the free core reads higher there. The late
 change needs about 100 to 150 cells a tile against the limit of 200.
+
+Findings on the landed design
+-----------------------------
+
+The landed design of the base revision was read again against the
+requirements: its mutant survivors, the register port's guards, the arming
+of the tile's assertions, the untested period tie, the cells that serve no
+function, the cells added after the clock tree, the top's worst setup figure,
+the DRC markers and the pictures. Flat timing's miss into the tiles, the main
+finding, is covered in the plan (tile timing views) and in run r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Mutant 0 of the tile's draw (the reducer's quotient estimate loses
+       2^32) passes every bench run.
+     - low
+     - None needed: for every value the tile sends (below 9 * 2^28 * m), a
+       remainder that needs both final corrections has an estimate whose low
+       bits are at least 2^32, so the result is unchanged. The mutant is
+       equivalent.
+     - ``make proofs`` (z3 on an integer lemma, unsat; sat when values up
+       to 2^60 are allowed). The lemma is not a bit-level proof on the RTL,
+       and that the adder tree lowers the estimate by exactly 2^32 is argued
+       from the code.
+   * - L2
+     - Mutant 23 (slot 6's alpha request held back until another slot is
+       pending) keeps the period within its bound and passes.
+     - low
+     - Assertions in the redundant pass: the request is up whenever a slot
+       is pending, and it is for the lowest pending slot.
+     - 9 of the 12 bench runs fail on the mutant (the k = 1 runs cannot);
+       the sign-off's mutant runs do not see RTL assertions, so its figure
+       is unchanged
+   * - L3
+     - Mutant 26 (the input stage stays ready after its operation's last
+       block) passes, since the top takes ``sp_ready`` from its own copy.
+     - low
+     - Assertion ``ready_while_expected`` in the input stage.
+     - all 12 bench runs fail on the mutant
+   * - L4
+     - Mutant 90 (the reducer's valid bit set during reset) writes a buffer
+       word while the tile is idle, which no result shows.
+     - low
+     - Assertion ``idle_buffer_write`` in the tile.
+     - all 12 bench runs fail on the mutant, at the first edge after reset
+   * - L5
+     - Mutant 105 (a MAC issue without ``running``) passes every run.
+     - low
+     - None needed: without ``running`` no issue condition holds, so the
+       mutant is equivalent.
+     - ``make proofs`` (SBY, k-induction on the tile, with ``st_stall`` and
+       ``scan_en`` held low and the SRAM outputs free; a copy without the
+       power-up reset fails with a counterexample)
+   * - L6
+     - A register port missing only the ``reg_ack`` guard on the response
+       level passes the bench (C1).
+     - low
+     - Assertion ``idle_after_response`` in the register port: the port is
+       idle only with the synchronized response level low.
+     - all 12 bench runs fail on that port, at about 100 ns
+   * - L7
+     - The tile's assertions arm on the first edge with ``bc_reset`` high,
+       whatever its value at power-up; after a one-edge reset a command while
+       busy fires ``command_while_busy``.
+     - low
+     - The testbench holds every assertion off until its first core reset
+       of the minimum length has ended. The arming flop in the tile stays,
+       because a reset counter there changes the tile's netlist.
+     - every bench run; a harness with a one-edge reset stays quiet and
+       fires after a 40-edge reset
+   * - L8
+     - The MAC and reducer bounds tie at (k, n_t) = (5, 3), which was never
+       simulated.
+     - low
+     - Case ``k5_nt3`` (six blocks).
+     - bench run ``test=period,case=k1_nt24,k1_nt24:2,k5_nt3``: 74 to 77
+       cycles against the 72 to 96 allowed
+   * - L9
+     - The placed top of r11 has 43 cells whose outputs drive nothing: the
+       queue control's fill count, which its slices and merges leave open,
+       the output slices' ``head_valid`` and the input merge's
+       ``common_valid``, which only the top's assertions read, and buffers
+       that synthesis put on kept wires that alias a port.
+     - low
+     - The top's synthesis folds the queue control into its parents and the
+       output slices and the input merge into ``bcu_top``, where the unread
+       logic is removed, and drops ``keep`` from wires once the registers
+       are mapped. No RTL change. 0 such cells at the floorplan.
+     - floorplan of run r12 (0 cells whose outputs drive nothing)
+   * - L10
+     - Cells added after the clock tree: 5,942 in the tile (5,940 hold
+       buffers, 5,983 of the tile's 6,320 on scan paths) and 10,035 at the
+       top (9,924 hold buffers), counted by class with
+       ``scripts/cell_classes.tcl``.
+     - low
+     - Chains ordered by clock leaf after the tree, tried on the tile's
+       placed database with the flow's own repairs: 5,789 hold buffers
+       against 6,320, a drop of 531 with no setup cost. The route stage's
+       hold margin, not the skew between leaves, sets the count (two
+       neighbours on one leaf still have a median of 19.6 ps of hold at FF
+       against the 30 ps margin). Below the thousand that would justify a
+       rebuild, so the tile is not rebuilt.
+     - run r12 record (cell classes and the chain-order trial)
+   * - L11
+     - The top's worst setup figure of r11 is a lockup latch that borrows
+       (0 ps), which hides the worst flop-to-flop path.
+     - low
+     - The run records give the worst flop-to-flop setup path beside it
+       (r11: ``u_input_merge/accepted`` to ``u_input_merge/ready_held``,
+       +17.8 ps at SS).
+     - run records r12 and later
+   * - L12
+     - The top's DRC figure counts 114,712 markers "of rules that stock
+       blocks break too" without saying which.
+     - low
+     - The run record lists them by rule (18 rules, all in the stock set:
+       supply-grid via arrays 89,539, kit cells 23,104, wire rules missing
+       from the technology LEF 2,069).
+     - run record r12
+   * - L13
+     - The README's picture was the tile of run r05, and the macros' names
+       were clipped at the strip picture's west and east edges.
+     - low
+     - The pictures come from the signed-off layouts, and ``flow/lib/gds.py``
+       leaves the empty macro cells' frames and names out.
+     - README, ``doc/images``
 
 Round-to-nearest revision
 -------------------------

@@ -57,5 +57,8 @@ if args.picture:
     view = lay.LayoutView()
     view.load_layout(args.gds_file)
     view.max_hier()
+    # The names of the empty macro cells are drawn under the layers, so only their ends showed,
+    # cut off beside the die's west and east edges. The picture leaves the names out.
+    view.set_config("ghost-cells-visible", "false")
     view.zoom_fit()
     view.save_image(args.picture, 1600, int(1600 * top.bbox().height() / top.bbox().width()))
