@@ -62,10 +62,10 @@ check-place: place
 
 CI := build/ci
 
-.PHONY: test test-model test-tile test-top test-flow
+.PHONY: test test-model test-tile test-top test-flow test-rne
 
 test:
-	$(MAKE) -j 4 test-model test-tile test-top test-flow
+	$(MAKE) -j 4 test-model test-tile test-top test-flow test-rne
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -76,10 +76,22 @@ test-tile:
 test-top:
 	signoff run signoff/bcu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/bcu_top
 
+# the round-to-nearest revision's bench, on a copy of the sources with its patches
+test-rne: rne-sources
+	signoff run signoff/bcu_tile_rne.toml --only lock,design,bench -j 2 --out $(CI)/bcu_tile_rne
+
 test-flow: place-tile synth-top
 	DESIGN=bcu_tile $(OPENROAD) $(LIB)/check_targets.tcl
 	signoff run signoff/bcu_tile.toml --early build/bcu_tile/3_place.odb -j 2
 	signoff run signoff/bcu_top.toml --early build/bcu_top/1_synth.v -j 2 -D tile_views=build/bcu_tile/none
+
+# mutants that change no result the tile can produce, which no test can catch
+.PHONY: proofs
+
+proofs:
+	@mkdir -p $(CI)/proofs
+	z3 -T:600 tests/proofs/reducer_estimate.smt2 | tee $(CI)/proofs/reducer_estimate.log | grep -qx unsat
+	cd tests/proofs && sby -f -d $(CURDIR)/$(CI)/proofs/issue_running issue_running.sby
 
 BACKEND_SCRIPTS := flow/lib/kit.tcl flow/lib/open.tcl flow/lib/report.tcl flow/lib/timing.tcl
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x32.lef
@@ -130,17 +142,18 @@ views-top: final-top
 # GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; the SDCs are in constraints/
 views: views-tile views-top
 
-# both levels' sign-off side by side, 6 and 8 threads, then the project's own scripts
+# the tile's whole run first, since the top reads its report (power, IR drop, levels),
+# then the project's own scripts
 .PHONY: signoff-tile signoff-top
 signoff: views-tile views-top
-	$(MAKE) -j 2 signoff-tile signoff-top
+	$(MAKE) signoff-top
 	$(MAKE) -k -j 4 own-checks THREADS=2
 
 signoff-tile:
-	signoff run signoff/bcu_tile.toml -j 6 --out build/so_tile_full
+	signoff run signoff/bcu_tile.toml -j 12 --out build/so_tile_full
 
-signoff-top:
-	signoff run signoff/bcu_top.toml -j 8 --out build/so_top_full
+signoff-top: signoff-tile
+	signoff run signoff/bcu_top.toml -j 12 --out build/so_top_full
 
 # the top's IR source points, on its M7 straps where the chip's M8 straps cross them
 .PHONY: power-sources
@@ -161,11 +174,23 @@ four-state:
 	python3 scripts/four_state.py --out $(CHECKS)/four_state
 	python3 scripts/four_state.py --netlist $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --out $(CHECKS)/four_state
 
-scan-shift-tile:
-	python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk --out $(CHECKS)/scan_shift_tile
+# The scan shift simulations are kept while their netlists and scripts keep their
+# content, since the top's takes about 90 minutes.
+SCAN_SCRIPTS := scripts/scan_shift.py scripts/gate_netlist.py tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.v
 
+scan-shift-tile:
+	$(call stage,$(CHECKS)/scan_shift_tile/passed,$(TILE_SO)/layout/final.v $(SCAN_SCRIPTS),$(CHECKS)/scan_shift_tile.log,python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk --out $(CHECKS)/scan_shift_tile && touch $(CHECKS)/scan_shift_tile/passed)
+	@grep -h "SCAN_SHIFT" $(CHECKS)/scan_shift_tile.log
+
+# a second make waits for a simulation that is still running, then finds it current
 scan-shift-top:
-	python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top --out $(CHECKS)/scan_shift_top
+	@mkdir -p $(CHECKS)
+	flock $(CHECKS)/scan_shift_top.lock $(MAKE) --no-print-directory scan-shift-top-stage TOP_SO=$(TOP_SO) TILE_SO=$(TILE_SO)
+
+.PHONY: scan-shift-top-stage
+scan-shift-top-stage:
+	$(call stage,$(CHECKS)/scan_shift_top/passed,$(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v $(SCAN_SCRIPTS),$(CHECKS)/scan_shift_top.log,python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top --out $(CHECKS)/scan_shift_top && touch $(CHECKS)/scan_shift_top/passed)
+	@grep -h "SCAN_SHIFT" $(CHECKS)/scan_shift_top.log
 
 flat-timing:
 	failed=0; for mode in func shift; do for corner in SS FF; do \
@@ -179,3 +204,33 @@ targets:
 	  --top-db $(TOP_FINAL)/6_final.odb --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json \
   --top-ir-report $(TOP_IR_SO)/report.json \
 	  --tile-sdc constraints/bcu_tile_func.sdc constraints/bcu_tile_shift.sdc --top-sdc constraints/bcu_top_func.sdc constraints/bcu_top_shift.sdc
+
+# the round-to-nearest revision builds from a copy of the frozen sources with its patches applied
+RNE_SRC := build/rne/src
+RNE_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv tb/models/* tests/cases/* model/*.py))
+RNE_PATCHES := eco/rne_rtl.patch $(wildcard eco/rne_bench.patch)
+RNE_COPY = rm -rf $(RNE_SRC) && mkdir -p $(RNE_SRC) && cp --parents $(RNE_SOURCES) $(RNE_SRC) \
+  $(foreach patch,$(RNE_PATCHES),&& patch -p1 --batch --fuzz=0 -d $(RNE_SRC) -i $(CURDIR)/$(patch))
+
+.PHONY: rne-sources synth-tile-rne
+
+rne-sources:
+	$(call stage,$(RNE_SRC),$(RNE_SOURCES) $(RNE_PATCHES),build/rne/logs/sources.log,$(RNE_COPY))
+
+synth-tile-rne: kit rne-sources
+	$(call stage,build/bcu_tile_rne/1_synth.v,$(RTL) eco/rne_rtl.patch $(LIB)/kit.tcl $(LIB)/synth.tcl,build/bcu_tile_rne/logs/1_synth.log,DESIGN=bcu_tile OUT_DIR=$(CURDIR)/build/bcu_tile_rne RTL_DIR=$(CURDIR)/$(RNE_SRC)/rtl yosys -c $(LIB)/synth.tcl)
+
+# the round-to-nearest ECO on the routed tile, then its GDS and hand-off views as the base tile's
+TILE_RNE := build/bcu_tile_rne
+TILE_RNE_ENV := OUT_DIR=$(CURDIR)/$(TILE_RNE) DESIGN=bcu_tile THREADS=$(THREADS)
+
+.PHONY: eco-tile-rne final-tile-rne views-tile-rne
+
+eco-tile-rne: final-tile synth-tile-rne
+	$(call stage,$(TILE_RNE)/6_final.odb,build/bcu_tile/6_final.odb $(TILE_RNE)/1_synth.v constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/scan.tcl $(LIB)/taps.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/eco.tcl,$(TILE_RNE)/logs/6_eco.log,$(TILE_RNE_ENV) $(OPENROAD) flow/bcu_tile/eco.tcl)
+
+final-tile-rne: eco-tile-rne
+	$(call stage,$(TILE_RNE)/6_final.gds,$(TILE_RNE)/6_final.odb $(LIB)/gds.py,$(TILE_RNE)/logs/6_final_gds.log,$(GDS) bcu_tile $(TILE_RNE)/6_final.def $(TILE_RNE)/6_final.gds --lef $(KIT_LEFS) --gds $(KIT_GDS) --picture $(TILE_RNE)/reports/6_final.png)
+
+views-tile-rne: final-tile-rne
+	$(call stage,$(TILE_RNE)/bcu_tile_FF.spef,$(TILE_RNE)/6_final.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl $(LIB)/view_derate.tcl,$(TILE_RNE)/logs/views.log,$(TILE_RNE_ENV) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TILE_RNE_ENV) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TILE_RNE_ENV) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
