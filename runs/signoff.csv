@@ -17,16 +17,16 @@ bcu_tile,wire_length_um,198767
 bcu_top,bench_poly_cycles,589948
 bcu_top,bench_stream_end_ns,25302
 bcu_top,bench_stream_start_ns,19418
-bcu_top,cell_area_um2,3330.2
+bcu_top,cell_area_um2,3051.73
 bcu_top,core_area_um2,136632
 bcu_top,die_area_um2,138913
 bcu_top,excepted_endpoints,316
 bcu_top,exceptions,18
-bcu_top,hold_slack_ns,0.016132
+bcu_top,hold_slack_ns,0.011313
 bcu_top,max_delays_ns,1
 bcu_top,period_ns,1
-bcu_top,power_mw,387.035
+bcu_top,power_mw,387.013
 bcu_top,setup_slack_ns,0
-bcu_top,synth_cells,14386
-bcu_top,timed_endpoints,14676
-bcu_top,wire_length_um,203519
+bcu_top,synth_cells,13764
+bcu_top,timed_endpoints,14748
+bcu_top,wire_length_um,223461
