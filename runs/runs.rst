@@ -148,3 +148,13 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router and deck)
      - 3,382
      - `r11_top_crossings_and_tile_margin.rst`
+   * - r12
+     - both
+     - tile views with derates and slew; top rebuilt from synthesis, timing stage, GDS; one make signoff: SIGNOFF PASS at both levels (29 and 30 checks)
+     - 0 (sign-off, latch); flat 0, TNS 0
+     - 0
+     - +11.3 (FF, sign-off)
+     - none (route stage after 100 iterations)
+     - 0 (router and deck)
+     - 3,052
+     - `r12_tile_views.rst`
