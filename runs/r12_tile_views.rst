@@ -178,3 +178,33 @@ rules (GCUT.AUX.1, M2.A.1, M4.W.5 and seven more, 602 items); the sign-off
 counts only markers inside each window and off the black-box pin shapes, and
 none of those lies there. The table was counted from the run's
 ``drc/violations.txt`` and ``drc/window*.lyrdb``.
+
+Sign-off
+--------
+
+The top's main figures were first recorded by ``signoff run
+signoff/bcu_top.toml --only size,placement,routing,power,slack,sdc,
+constrained,exceptions,macros,levels --record``, after the tile's whole run,
+since the top takes the tiles' power from that run's report (a try before it
+recorded 10.5 mW instead of 387.0 mW, and was discarded). Then ``make
+signoff`` at commit 65f9b27 gave:
+
+=============== ===========================================================
+Level           Result
+=============== ===========================================================
+``bcu_tile``    SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, levels,
+                faults not applicable); setup +60.7 ps SS, hold +14.0 ps FF
+``bcu_top``     SIGNOFF PASS, 30 checks (frozen, antenna, rebuilt, faults
+                not applicable), record compared; setup met at every corner
+                and mode (func FF +90.6 ps, shift SS +506 ps), hold
+                +37.8 ps SS and +11.3 ps FF, port skew 17.9 ps, clock-pin
+                slew 39.9 ps at TT, IR drop 1.02%, 387.0 mW
+four-state      pass on the RTL and on both netlists
+scan shift      tile 8 chains, 4,758 flops; top 10 chains, 41,235 flops
+                (5,986 s, run once on the same netlists and kept by content)
+flat timing     func SS 0 ps (latch) / hold +33 ps; func FF +78 / +8 ps;
+                shift SS +506 / +38 ps; shift FF +703 / +11 ps
+targets         pass (IR drop summed 1.51% VDD, 1.49% VSS; SLVT 1.9% top)
+=============== ===========================================================
+
+Flat hold at func FF (+8 ps) is the smallest margin left.

@@ -23,17 +23,17 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-The base revision (`bcu_tile`, `bcu_top`) gives SIGNOFF PASS at both levels
-from one `make signoff` run (r12): the tile 29 checks, the top 30 checks,
-each with `record` compared against `runs/signoff.csv`. Of the project's own
-scripts on that run's netlists, four-state reset, the targets and the tile's
-scan shift pass; flat timing passes func SS and FF and shift SS on the same
-netlists (an earlier pass of r12), and flat timing's last corner and the top's
-scan shift simulation were still running at this commit, so the design is
-not yet declared signed off here. The round-to-nearest revision
-(`bcu_tile_rne`, `bcu_top_rne`) is specified, reviewed, modelled and patched
-(RTL and testbench in `eco/`), its bench passes, and its tile ECO script is
-being brought up; neither revision level is signed off.
+The base revision (`bcu_tile`, `bcu_top`) is signed off: one `make signoff`
+run (r12) gives SIGNOFF PASS at both levels, the tile with 29 checks and the
+top with 30, each with `record` compared against `runs/signoff.csv`, and the
+project's own scripts pass on that run's netlists: four-state reset, scan
+shift through the tile's 8 chains and the top's 10 (41,235 flops), flat
+timing in func and shift at SS and FF, and the targets. `signoff/pending` is
+empty. The round-to-nearest revision (`bcu_tile_rne`, `bcu_top_rne`) is
+specified, reviewed, modelled and patched (RTL and testbench in `eco/`), and
+its bench passes at both levels; its tile ECO, its sign-off, its top, the
+hand-off folder and release 1.0 are not done, so that revision is **not
+signed off**.
 
 What r12 changed (record `runs/r12_tile_views.rst`): the tile's Liberty
 views now carry the 5% derates in their setup and hold arcs, are written at
@@ -50,13 +50,13 @@ assertions were added, which leave both levels' synthesized netlists
 byte-identical. Coverage is 100% of lines and branches at both levels.
 
 Figures below come from run r12, built by the Makefile's stages from the
-flow files of commit `363e5d1` (tile of r07, unchanged, signed off again in
+flow files of commit `65f9b27`, at which `make signoff` ran (tile of r07, unchanged, signed off again in
 r12).
 
 | Target | Specification | `bcu_tile` / `bcu_top` (r12) | `_rne` revision |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns | tile setup +60.7 ps; top met at every corner and mode (worst a lockup latch that borrows; flop to flop +34.0 ps); flat 0 ps (latch), TNS 0 | not signed off |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | tile +14.0 ps (FF); top +11.3 ps (FF), +37.8 ps (SS); flat +8 ps (FF) | not signed off |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns | tile setup +60.7 ps; top met at every corner and mode (worst a lockup latch that borrows; flop to flop +34.0 ps); flat 0 ps (latch), TNS 0, in every mode at SS and FF | not signed off |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | tile +14.0 ps (FF); top +11.3 ps (FF), +37.8 ps (SS); flat +8 ps (func FF), +11 ps (shift FF) | not signed off |
 | register port | 200 MHz, 2.25 ns each way | in the SDC; met at both levels | -- |
 | scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; met (`ntt_ready` to `ntt_data` +27.6 ps at SS) | -- |
 | outline | about 6:1 | 913.8 x 152.0 um, 6.01:1 | unchanged |
