@@ -158,3 +158,13 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router and deck)
      - 3,052
      - `r12_tile_views.rst`
+   * - r13
+     - tile_rne
+     - ECO on the routed tile (121 added, 28 removed), full reroute, GDS, views, whole sign-off: 29 checks pass, record not yet written
+     - +40.6 (sign-off)
+     - 0
+     - +4.7 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - --
+     - `r13_tile_rne_eco.rst`

@@ -1,0 +1,669 @@
+source [file join [file dirname [info script]] .. lib open.tcl]
+source $repo/flow/lib/report.tcl
+source $repo/flow/lib/timing.tcl
+source $repo/flow/lib/scan.tcl
+source $repo/flow/lib/taps.tcl
+set ::clock_tree_built 1
+open_stage $repo/build/$design/6_final.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# fill, taps and macros are not counted
+proc counted {inst} {
+  set type [[$inst getMaster] getType]
+  return [expr {$type ni {CORE_SPACER CORE_WELLTAP} && ![[$inst getMaster] isBlock]}]
+}
+
+proc place_key {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# the routed base, before any change
+set base_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[counted $inst]} {
+    dict set base_insts [$inst getName] [place_key $inst]
+  }
+}
+proc pin_ids {net} {
+  return [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+proc changed_net {net} {
+  global base_nets
+  set name [$net getName]
+  return [expr {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [pin_ids $net]}]
+}
+set base_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  dict set base_nets [$net getName] [pin_ids $net]
+}
+
+# Scan chains from scan_in to scan_out, through the repair buffers on the way. Each
+# flop's QN carries the chain on, so every flop inverts it.
+proc chain_step {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [$iterm getInst]
+      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: a scan chain forks or ends at [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+proc chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+      set next [chain_step $net]
+      if {[string match scan_out* $next]} break
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    }
+    if {$next ne "scan_out\[$chain\]"} {
+      error "eco: scan chain $chain leaves at $next"
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+set base_chains [chains]
+
+# DB names escape the brackets of a flattened register name
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# the revision's synthesized flops, with their flat names, and the cells of lane 0 that
+# read its start value
+set new_flops [dict create]
+set start_pins [dict create]
+set synth [open $build/1_synth.v]
+set prefix ""
+set cell ""
+while {[gets $synth line] >= 0} {
+  if {[regexp {^module (\S+)} $line -> module]} {
+    set prefix [expr {[regexp {\$bcu_tile\.(\S+)$} $module -> path] ? "[string map {. /} $path]/" : ""}]
+  } elseif {[regexp {^\s+(\w+_ASAP7_75t_\w+)\s+(\S+)\s+\($} $line -> master name]} {
+    set cell $prefix[string trimleft $name \\]
+    if {[string match DFFHQN* $master]} {
+      set register [lindex [split $cell $] 0]
+      if {[$block findInst [db_name $cell]] eq "NULL"} {
+        dict set new_flops $register $cell
+      }
+    }
+  } elseif {$prefix eq "u_lane_0/" && [regexp {^\s+\.(\w+)\(start_value\[(\d+)\]\)} $line -> pin bit] && $bit < 28} {
+    dict lappend start_pins $bit [list $cell $pin]
+  }
+}
+close $synth
+if {[dict size $start_pins] != 28} {
+  error "eco: lane 0 reads [dict size $start_pins] start value bits, expected 28"
+}
+foreach register [concat u_control/round [lmap bit {1 2 3} {format {swap_history[%d]} $bit}] \
+  [lmap bit [dict keys $start_pins] {format {start_value_0[%d]} $bit}]] {
+  if {![dict exists $new_flops $register]} {
+    error "eco: the revision's synthesis has no new register $register"
+  }
+}
+
+# existing registers by name, and their outputs
+set register_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set register_cells [lindex [split [string map {\\ ""} [$inst getName]] $] 0] $inst
+  }
+}
+proc register {name} {
+  if {![dict exists $::register_cells $name]} {
+    error "eco: no register $name"
+  }
+  return [dict get $::register_cells $name]
+}
+
+proc inverted {name} {
+  return [[[register $name] findITerm QN] getNet]
+}
+
+set vt L
+set new_cells {}
+proc new_cell {name master pins} {
+  global block vt new_cells
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend new_cells $inst
+  return $inst
+}
+
+# a gate and the net it drives
+proc gate {name master pins} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  new_cell ${name}_gate $master [dict merge $pins [list Y $net]]
+  return $net
+}
+
+# the true value of a net that only has its inverse: an inverter already on it, or a new one
+proc true_value {net name} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return [gate $name INVx1 [list A $net]]
+}
+
+proc new_flop {register} {
+  global new_flops
+  set name [dict get $new_flops $register]
+  set output [odb::dbNet_create [ord::get_db_block] rne_[regsub -all {\W+} [string trimright $register \]] _]_n]
+  new_cell [db_name $name] SDFHx1 [list QN $output]
+  return $output
+}
+
+proc flop_data {register net} {
+  global new_flops
+  [[[ord::get_db_block] findInst [db_name [dict get $new_flops $register]]] findITerm D] connect $net
+}
+
+# a net past the buffers that a port drives alone
+proc port_net {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+set reset [port_net bc_reset]
+
+# The bank pins and the fetch's start get their new logic in front of the pin, so that
+# the frozen cells keep their function.
+proc insert_before {iterm name master pins input} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  set net [gate $name $master [dict merge $pins [list $input $old]]]
+  $iterm connect $net
+}
+
+remove_fillers
+
+# ROUND, loaded from bc_data[0] by a configuration command to word 0 while the tile is
+# idle. state[0] is the idle state of the one-hot state register.
+set config [gate rne_config_command NOR3x1 [list A [inverted u_control/command_valid] \
+  B [inverted "u_control/state\[0\]"] C [inverted "u_control/command_code\[1\]"]]]
+set word_zero [gate rne_config_word_zero AND5x1 [list A [inverted "u_control/command_address\[0\]"] \
+  B [inverted "u_control/command_address\[1\]"] C [inverted "u_control/command_address\[2\]"] \
+  D [inverted "u_control/command_address\[3\]"] E [inverted "u_control/command_code\[0\]"]]]
+set round_write_n [gate rne_round_write_n NAND2x1 [list A $config B $word_zero]]
+set round_write [gate rne_round_write INVx1 [list A $round_write_n]]
+set round_n [new_flop u_control/round]
+set round_next_n [gate rne_round_next_n AO22x1 [list A1 $round_write A2 [inverted "u_control/bank_write_data\[0\]"] \
+  B1 $round_write_n B2 $round_n]]
+flop_data u_control/round [gate rne_round_next NOR2x1 [list A $reset B $round_next_n]]
+
+# First issue of each target, one to three cycles on. The swap gets an inverter of its
+# own, since the fetch's is at its slew limit.
+set swap_n [gate rne_target_swap_n INVx1 [list A [$block findNet target_swap]]]
+set history_n {}
+set data [gate rne_swap_history_next_1 NOR2x1 [list A $reset B $swap_n]]
+foreach bit {1 2 3} {
+  set register "swap_history\[$bit\]"
+  lappend history_n [new_flop $register]
+  flop_data $register $data
+  if {$bit < 3} {
+    set data [gate rne_swap_history_next_[expr {$bit + 1}] NOR2x1 [list A $reset B [lindex $history_n end]]]
+  }
+}
+lassign $history_n history_1_n history_2_n history_3_n
+
+# init_j read on lane 0's bank two cycles after the swap while ROUND is set, at word
+# 144 + j with j from the MAC loop's target counter. A bank command (the bank's write
+# enable) and the source load keep their priority over it, as in the RTL, because the
+# proof compares the bank's inputs in every state, reachable or not.
+set bank ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master && [string match [dict get $sram_patterns bank0] [string map {\\ ""} [$inst getName]]]} {
+    set bank $inst
+  }
+}
+if {$bank eq ""} {
+  error "eco: no lane 0 bank"
+}
+set init_read [gate rne_init_read NOR3x1 [list A [inverted u_control/running] B $round_n C $history_2_n]]
+set init_blocked [gate rne_init_blocked NAND2x1 [list A $init_read B [inverted u_control/load_read]]]
+set init_select [gate rne_init_select NOR2x1 [list A $init_blocked B [[$bank findITerm we_in] getNet]]]
+set init_select_n [gate rne_init_select_n INVx1 [list A $init_select]]
+set target_n [lmap bit {0 1 2 3 4 5} {inverted "u_mac_control/target\[$bit\]"}]
+set init_address {}
+foreach bit {0 1 2 3} {
+  lappend init_address [true_value [lindex $target_n $bit] rne_target_$bit]
+}
+lappend init_address [lindex $target_n 4]
+lappend init_address [gate rne_init_address_5 XOR2x1 [list A [lindex $target_n 4] B [lindex $target_n 5]]]
+lappend init_address [gate rne_init_address_6 NOR2x1 [list A [lindex $target_n 4] B [lindex $target_n 5]]]
+foreach bit {0 1 2 3 4 5 6} {
+  insert_before [$bank findITerm "addr_in\[$bit\]"] rne_bank_address_$bit AO22x1 \
+    [list A1 $init_select A2 [lindex $init_address $bit] B1 $init_select_n] B2
+}
+insert_before [$bank findITerm "addr_in\[7\]"] rne_bank_address_7 OR2x2 [list A $init_select] B
+insert_before [$bank findITerm ce_in] rne_bank_enable OR2x2 [list A $init_select] B
+
+# the next target's prefetch waits out the cycle after the swap, which leaves the bank
+# free for the init_j read
+set active [register "u_fetch/read_valid_1"]
+insert_before [$active findITerm D] rne_fetch_start OA21x2 \
+  [list A1 [true_value [[$active findITerm QN] getNet] rne_fetch_active] A2 $history_1_n] B
+
+# Start register, loaded three cycles after each first issue with init_j, or with zero
+# while ROUND is clear. Its true value, from an inverter on each QN, replaces the tie
+# cells on lane 0's start value. A flop that stored the inverted value would save the
+# inverters, but equivalence is proved register by register, and 85 registers' next
+# states then differed from the synthesized ones. The two terms that all 28 bits share
+# are buffered (442 ps of slew unbuffered).
+set load_init [gate rne_start_load_init BUFx4f [list A [gate rne_start_load_init_n NOR2x1 \
+  [list A $history_3_n B $round_n]]]]
+set hold_value [gate rne_start_hold BUFx4f [list A $history_3_n]]
+set removed_ties {}
+set anchors [dict create]
+foreach bit [lsort -integer [dict keys $start_pins]] {
+  set register "start_value_0\[$bit\]"
+  set read_data [[$bank findITerm "rd_out\[$bit\]"] getNet]
+  set value [gate rne_start_value_$bit INVx1 [list A [new_flop $register]]]
+  flop_data $register [gate rne_start_next_$bit AO22x1 [list A1 $load_init A2 $read_data B1 $hold_value B2 $value]]
+
+  # the bit's flop, inverter and AO22 go among lane 0's weight registers, which read the
+  # same bank word, so the read data gain only a short branch
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$read_data getITerms] {
+    if {[string match u_lane_0/* [[$iterm getInst] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {!$count} {
+    error "eco: lane 0 does not read bank bit $bit"
+  }
+  foreach inst [lrange $new_cells end-2 end] {
+    dict set anchors $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  foreach pin [dict get $start_pins $bit] {
+    lassign $pin cell name
+    set iterm [[$block findInst [db_name $cell]] findITerm $name]
+    set tie_net [$iterm getNet]
+    set tie [[$tie_net getFirstOutput] getInst]
+    if {![string match TIELO* [[$tie getMaster] getName]]} {
+      error "eco: $cell/$name is not tied low"
+    }
+    $iterm disconnect
+    $iterm connect $value
+    lappend removed_ties [$tie getName]
+    remove_idle_tie $tie_net
+  }
+}
+puts "eco: [llength $new_cells] cells added, [llength $removed_ties] tie cells removed"
+
+# Every other new cell starts at the mean of the pins on its nets, the new cells among
+# them moved in turn until they settle. Nets with more than 12 pins of the base (reset,
+# bank read data) would pull every cell to one place, so they are left out.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+set core [$block getCoreArea]
+set spots $anchors
+foreach inst $new_cells {
+  if {![dict exists $spots $inst]} {
+    dict set spots $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  }
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    if {[dict exists $anchors $inst]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set base_pins 0
+      foreach other [$net getITerms] {
+        if {![dict exists $spots [$other getInst]]} {
+          incr base_pins
+        }
+      }
+      if {$base_pins > 12} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst} continue
+        if {[dict exists $spots $cell]} {
+          lassign [dict get $spots $cell] x y
+        } else {
+          lassign [pin_xy $other] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set spots $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+dict for {inst spot} $spots {
+  lassign $spot x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setOrient R0
+  $inst setPlacementStatus PLACED
+}
+
+# Every start cell is locked while the new cells are legalized, and any that the
+# placer moves all the same is counted.
+proc legalize {} {
+  global block base_insts
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+legalize
+
+# Each new flop takes the clock leaf and the scan enable of the nearest flop on the gated
+# clock, one new flop to a leaf, so that no leaf grows past the largest of the base.
+proc distance {a b} {
+  lassign [$a getLocation] a_x a_y
+  lassign [$b getLocation] b_x b_y
+  return [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
+}
+set gated_nets [tree_nets [$block findNet gated_clk]]
+set neighbours {}
+foreach inst [scan_flops] {
+  if {[dict exists $base_insts [$inst getName]] && [[$inst findITerm CLK] getNet] in $gated_nets} {
+    lappend neighbours $inst
+  }
+}
+set flops {}
+foreach inst [scan_flops] {
+  if {![dict exists $base_insts [$inst getName]]} {
+    lappend flops $inst
+  }
+}
+set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+set leaves {}
+foreach inst $flops {
+  set ranked [lsort -integer -index 0 [lmap other $neighbours {list [distance $inst $other] $other}]]
+  foreach entry $ranked {
+    set neighbour [lindex $entry 1]
+    set leaf [[$neighbour findITerm CLK] getNet]
+    if {$leaf ni $leaves} break
+  }
+  lappend leaves $leaf
+  [$inst findITerm CLK] connect $leaf
+  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+}
+
+# The new flops are shared out evenly between the chains, each after the flop of its
+# chain that lies nearest, taking the closest pairs first, so the chains stay within one
+# flop of each other. A chain's last flop is passed over, which keeps its port as it is.
+set quota [expr {([llength $flops] + [llength $base_chains] - 1) / [llength $base_chains]}]
+set pairs {}
+foreach inst $flops {
+  set chain 0
+  foreach members $base_chains {
+    set ranked [lsort -integer -index 0 [lmap other [lrange $members 0 end-1] {list [distance $inst $other] $other}]]
+    lappend pairs [list {*}[lindex $ranked 0] $inst $chain]
+    incr chain
+  }
+}
+set taken [dict create]
+set placed_in [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair length previous inst chain
+  if {[dict exists $placed_in $inst] || [dict exists $taken $chain] && [dict get $taken $chain] >= $quota} continue
+  dict incr taken $chain
+  dict set placed_in $inst $chain
+  set scan_input [[chain_step [[$previous findITerm QN] getNet]] findITerm SI]
+  [$inst findITerm SI] connect [$scan_input getNet]
+  $scan_input disconnect
+  $scan_input connect [[$inst findITerm QN] getNet]
+  puts "eco: [$inst getName] on [[[$inst findITerm CLK] getNet] getName], chain $chain after [$previous getName]"
+}
+global_connect
+set base_lengths [lmap members $base_chains {llength $members}]
+set eco_lengths [lmap members [chains] {llength $members}]
+puts "eco: scan chains of $base_lengths flops now have $eco_lengths"
+if {[tcl::mathfunc::max {*}$eco_lengths] - [tcl::mathfunc::min {*}$eco_lengths] > 1} {
+  error "eco: scan chains out of balance"
+}
+
+# The tile is routed again from a fresh global route. Incremental routes of the changed
+# nets alone left 480 and 609 markers, most of them on the 28 bank read data nets, which
+# reach 48 loads across the tile each and were given guides through full gcells, and
+# routing every net at a marker again left the same 609.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: wires of $cleared nets cleared"
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/6_eco_congestion.rpt
+
+# Worst slack of the paths through the new cells. The timer takes the escaped brackets
+# of a register name as a pattern, so each bracket is matched by a wildcard.
+proc eco_slack {delay} {
+  global new_cells
+  set outputs {}
+  set scan_inputs {}
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set pin [get_pins [string map {\\[ ? \\] ?} [$iterm getName]]]
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs {*}$pin
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend scan_inputs {*}$pin
+      }
+    }
+  }
+  # a search frees the paths of the one before, so each is read at once
+  set slack 1e30
+  foreach {option pins} [list -through $outputs -to $scan_inputs] {
+    set paths [find_timing_paths $option $pins -path_delay $delay -sort_by_slack -group_path_count 1]
+    if {[llength $paths]} {
+      set slack [expr {min($slack, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $slack
+}
+
+# slew and capacitance over their limits on the nets that the change made or loaded
+proc eco_electrical {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [changed_net $net]} {
+      foreach iterm [$net getITerms] {
+        dict set pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set count 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin] && [dict exists $pins $pin]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# timing of the change on global-route parasitics
+estimate_parasitics -global_routing
+set setup_slack [eco_slack max]
+set hold_slack [eco_slack min]
+set electrical [eco_electrical]
+puts [format "eco: paths through the new cells, setup %.1f ps, hold %.1f ps, %d pins over their slew or capacitance limit" \
+  $setup_slack $hold_slack $electrical]
+
+# cells added and start cells moved or resized, against the base
+proc eco_counts {} {
+  global block base_insts
+  set added {}
+  set moved {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {![counted $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $base_insts $name]} {
+      lappend added $name
+      continue
+    }
+    lassign [dict get $base_insts $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    }
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      lappend moved $name
+    }
+  }
+  return [list $added $moved $resized]
+}
+
+# A repair, if the new paths need one, buffers only the nets of the change and resizes
+# within a cell's footprint, since the base met timing at sign-off and its cells stay
+# where they are.
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && ![changed_net $net]} {
+      lappend held $net
+    }
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  global_route -start_incremental
+  if {$electrical > 0} {
+    repair_design -match_cell_footprint
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin 5 -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
+  legalize
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "eco: after repair, setup %.1f ps, hold %.1f ps, %d pins over their slew or capacitance limit" \
+    [eco_slack max] [eco_slack min] [eco_electrical]]
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# The change may add, remove, resize or move at most 200 cells, and stops short of it.
+set eco_budget 200
+set eco_stop 190
+lassign [eco_counts] added moved resized
+set changed [expr {[llength $added] + [llength $removed_ties] + [llength $resized] + [llength $moved]}]
+puts "eco: [llength $added] cells added, [llength $removed_ties] removed, [llength $resized] resized,\
+  [llength $moved] moved, $changed of $eco_budget"
+if {$changed > $eco_stop} {
+  error "eco: $changed cells changed, too close to the $eco_budget allowed"
+}
+
+# detailed route
+file delete $build/reports/6_eco_drc.rpt
+detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+set markers 0
+if {[file exists $build/reports/6_eco_drc.rpt]} {
+  set report [open $build/reports/6_eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "eco: $markers markers from the router"
+if {$markers > 0} {
+  error "the changed layout has $markers markers"
+}
+
+# fill and supply connections as the route stage leaves them
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement
+global_connect
+
+# database, DEF and netlist go out before extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells $fillers $build/6_final.v
+
+set report [open $build/reports/6_eco.txt w]
+foreach {kind names} [list added $added moved $moved resized $resized removed $removed_ties] {
+  puts $report "$kind [llength $names]: [lsort -dictionary $names]"
+}
+puts $report "scan chains: $eco_lengths flops, $base_lengths before"
+puts $report [format "paths through the new cells at global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+close $report
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+report_timing_stage 6_final
+puts [format "eco: paths through the new cells, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]

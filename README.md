@@ -31,9 +31,12 @@ shift through the tile's 8 chains and the top's 10 (41,235 flops), flat
 timing in func and shift at SS and FF, and the targets. `signoff/pending` is
 empty. The round-to-nearest revision (`bcu_tile_rne`, `bcu_top_rne`) is
 specified, reviewed, modelled and patched (RTL and testbench in `eco/`), and
-its bench passes at both levels; its tile ECO, its sign-off, its top, the
-hand-off folder and release 1.0 are not done, so that revision is **not
-signed off**.
+its bench passes at both levels. Its tile ECO (`flow/bcu_tile/eco.tcl`, run
+r13) adds 121 cells and removes 28 (149 of the 200 allowed) and passes 29
+checks of its whole sign-off, equivalence and the frozen check included,
+with `record` failing only because its figures are not yet recorded.
+`bcu_top_rne`, the revision's own scripts, the hand-off folder and release
+1.0 are not done, so that revision is **not signed off**.
 
 What r12 changed (record `runs/r12_tile_views.rst`): the tile's Liberty
 views now carry the 5% derates in their setup and hold arcs, are written at
@@ -68,7 +71,7 @@ r12).
 | port skew / clock-pin slew | 50 ps / 60 ps at TT | top 17.9 ps / 39.9 ps; tile 11.0 ps / 24.9 ps | -- |
 | latency, final accumulate to `ntt_data` | at most 13 cycles | 10, asserted in the RTL on every residue | unchanged (bench) |
 | throughput, 2^16 coefficients, k = 4, n_t = 24 | at most 600,000 cycles | 589,948 | 589,948 with ROUND set (bench) |
-| late change | at most 200 cells a tile added or moved | -- | ECO not yet signed off |
+| late change | at most 200 cells a tile added or moved | -- | 121 added, 28 removed, 0 moved (149); tile setup +40.6 ps, hold +4.7 ps (FF), r13 |
 | power, sustained workload | (no target) | tile 47.1 mW; top 387.0 mW with the eight tiles (SRAM power from their typical-only model, an estimate) | -- |
 | cells | 26,000 a tile, 14,000 top (planned) | 53,171 a tile routed (47,124 at synthesis), 23,146 top routed (13,764 at synthesis) | -- |
 | DRC | no class beyond a stock block's | tile 10,440 and top 116,971 markers, all of rules that stock blocks break too (top by rule in the r12 record) | -- |
