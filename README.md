@@ -101,6 +101,8 @@ Known weaknesses:
 - The top's route stage needs about 100 global-route iterations in the
   4.9 um bands, which detours the clock trunks; the timing stage routes
   every net again before it balances the clock.
+- The round-to-nearest tile has only 4.7 ps of hold at FF on two of its new
+  scan paths, which flat timing inside a block may read a few ps worse.
 - 94.7% of the tile's 6,320 hold buffers are on scan paths; ordering the
   chains by clock leaf would save 531 of them, so the tile was not rebuilt
   for it.
