@@ -47,7 +47,8 @@ abstract-tile: place-tile
 synth-top: kit
 	$(call stage,build/bcu_top/1_synth.v,$(RTL) $(LIB)/kit.tcl $(LIB)/synth.tcl,build/bcu_top/logs/1_synth.log,DESIGN=bcu_top yosys -c $(LIB)/synth.tcl)
 
-floorplan-top: synth-top abstract-tile
+# the routed tile's views overwrite the placed abstract, so the top starts after them
+floorplan-top: synth-top views-tile
 	$(call stage,build/bcu_top/2_floorplan.odb,build/bcu_top/1_synth.v build/bcu_tile/bcu_tile.lef build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(LIB)/kit.tcl $(LIB)/open.tcl $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/report.tcl flow/bcu_top/setup.tcl flow/bcu_top/floorplan.tcl flow/bcu_top/pdn.tcl,build/bcu_top/logs/2_floorplan.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/floorplan.tcl)
 
 place-top: floorplan-top
@@ -139,31 +140,62 @@ final-top: eco-top final-tile
 views-top: final-top
 	$(call stage,$(TOP_FINAL)/bcu_top_FF.spef,$(TOP_FINAL)/6_final.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_TT.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl $(LIB)/view_derate.tcl,build/bcu_top/logs/views.log,$(TOP_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TOP_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
 
-# GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; the SDCs are in constraints/
-views: views-tile views-top
+# GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels and both revisions;
+# the SDCs are in constraints/
+views: views-tile views-top views-tile-rne views-top-rne
 
-# the tile's whole run first, since the top reads its report (power, IR drop, levels),
-# then the project's own scripts
-.PHONY: signoff-tile signoff-top
-signoff: views-tile views-top
-	$(MAKE) signoff-top
+# Both revisions build and sign off side by side. Each top's run reads its tile's report
+# (power, IR drop, levels), and each revision's own scripts follow its top's run.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff-tile signoff-top signoff-tile-rne signoff-top-rne signoff-base signoff-rne release
+
+# release 1.0: the same run from a clean checkout, at the release bars
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+signoff:
+	$(MAKE) -k -j 6 signoff-base signoff-rne
+	$(MAKE) handoff
+
+signoff-base: signoff-top
 	$(MAKE) -k -j 4 own-checks THREADS=2
 
-signoff-tile:
-	signoff run signoff/bcu_tile.toml -j 12 --out build/so_tile_full
+signoff-rne: signoff-top-rne
+	$(MAKE) -k -j 4 own-checks-rne THREADS=2
 
-signoff-top: signoff-tile
-	signoff run signoff/bcu_top.toml -j 12 --out build/so_top_full
+signoff-tile: views-tile
+	signoff run signoff/bcu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/so_tile_full
+
+signoff-top: signoff-tile views-top
+	signoff run signoff/bcu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/so_top_full
+
+signoff-tile-rne: views-tile-rne
+	signoff run signoff/bcu_tile_rne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/so_tile_rne_full
+
+signoff-top-rne: signoff-tile-rne views-top-rne
+	signoff run signoff/bcu_top_rne.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/so_top_rne_full
 
 # the top's IR source points, on its M7 straps where the chip's M8 straps cross them
 .PHONY: power-sources
 power-sources: final-top
 	$(OPENROAD) scripts/power_sources.tcl
 
+# the own scripts read one revision's runs and databases, the base's unless named
 TILE_SO := build/so_tile_full
 TOP_SO := build/so_top_full
-TOP_IR_SO := build/so_top_full
+TOP_IR_SO = $(TOP_SO)
 CHECKS := build/checks
+RTL_DESIGN := design.json
+TILE_PLACED_DB := build/bcu_tile/3_place.odb
+TILE_DB := build/bcu_tile/6_final.odb
+TOP_DB := $(TOP_FINAL)/6_final.odb
+
+.PHONY: own-checks-rne
+own-checks-rne:
+	$(MAKE) -k own-checks TILE_SO=build/so_tile_rne_full TOP_SO=build/so_top_rne_full CHECKS=build/checks_rne \
+	  RTL_DESIGN=designs/bcu_top_rne.json TILE_DB=$(TILE_RNE)/6_final.odb TOP_DB=$(TOP_RNE)/6_final.odb
 
 .PHONY: own-checks four-state scan-shift-tile scan-shift-top flat-timing targets
 
@@ -171,7 +203,7 @@ CHECKS := build/checks
 own-checks: four-state scan-shift-tile scan-shift-top flat-timing targets
 
 four-state:
-	python3 scripts/four_state.py --out $(CHECKS)/four_state
+	python3 scripts/four_state.py --design $(RTL_DESIGN) --out $(CHECKS)/four_state
 	python3 scripts/four_state.py --netlist $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --out $(CHECKS)/four_state
 
 # The scan shift simulations are kept while their netlists and scripts keep their
@@ -200,9 +232,9 @@ flat-timing:
 	  OUT=$(CHECKS)/flat_timing sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || failed=1; done; done; exit $$failed
 
 targets:
-	python3 scripts/targets.py --tile-placed-db build/bcu_tile/3_place.odb --tile-db build/bcu_tile/6_final.odb \
-	  --top-db $(TOP_FINAL)/6_final.odb --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json \
-  --top-ir-report $(TOP_IR_SO)/report.json \
+	python3 scripts/targets.py --tile-placed-db $(TILE_PLACED_DB) --tile-db $(TILE_DB) \
+	  --top-db $(TOP_DB) --tile-report $(TILE_SO)/report.json --top-report $(TOP_SO)/report.json \
+	  --top-ir-report $(TOP_IR_SO)/report.json \
 	  --tile-sdc constraints/bcu_tile_func.sdc constraints/bcu_tile_shift.sdc --top-sdc constraints/bcu_top_func.sdc constraints/bcu_top_shift.sdc
 
 # the round-to-nearest revision builds from a copy of the frozen sources with its patches applied
@@ -234,3 +266,25 @@ final-tile-rne: eco-tile-rne
 
 views-tile-rne: final-tile-rne
 	$(call stage,$(TILE_RNE)/bcu_tile_FF.spef,$(TILE_RNE)/6_final.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl $(LIB)/view_derate.tcl,$(TILE_RNE)/logs/views.log,$(TILE_RNE_ENV) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TILE_RNE_ENV) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TILE_RNE_ENV) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
+
+# The round-to-nearest top is the base top's routed database with the revised tile in
+# it. The tile's abstract is the base's, which the copy checks, so only the GDS, the
+# views and the sign-off take the revised tile.
+TOP_RNE := build/bcu_top_rne
+TOP_RNE_ENV := OUT_DIR=$(CURDIR)/$(TOP_RNE) DESIGN=bcu_top TILE_VIEWS=$(CURDIR)/$(TILE_RNE) THREADS=$(THREADS)
+TOP_RNE_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef
+
+.PHONY: synth-top-rne final-top-rne views-top-rne
+
+synth-top-rne: kit rne-sources
+	$(call stage,$(TOP_RNE)/1_synth.v,$(RTL) eco/rne_rtl.patch $(LIB)/kit.tcl $(LIB)/synth.tcl,$(TOP_RNE)/logs/1_synth.log,DESIGN=bcu_top OUT_DIR=$(CURDIR)/$(TOP_RNE) RTL_DIR=$(CURDIR)/$(RNE_SRC)/rtl yosys -c $(LIB)/synth.tcl)
+
+final-top-rne: final-top views-tile-rne synth-top-rne
+	$(call stage,$(TOP_RNE)/6_final.odb,$(addprefix $(TOP_FINAL)/,$(TOP_RNE_FILES)) build/bcu_tile/bcu_tile.lef $(TILE_RNE)/bcu_tile.lef,$(TOP_RNE)/logs/6_final.log,cmp build/bcu_tile/bcu_tile.lef $(TILE_RNE)/bcu_tile.lef && cp $(addprefix $(TOP_FINAL)/,$(TOP_RNE_FILES)) $(TOP_RNE)/)
+	$(call stage,$(TOP_RNE)/6_final.gds,$(TOP_RNE)/6_final.odb $(TILE_RNE)/6_final.gds $(LIB)/gds.py,$(TOP_RNE)/logs/6_final_gds.log,$(GDS) bcu_top $(TOP_RNE)/6_final.def $(TOP_RNE)/6_final.gds --lef $(KIT_LEFS) $(TILE_RNE)/bcu_tile.lef --gds $(KIT_GDS) $(TILE_RNE)/6_final.gds --picture $(TOP_RNE)/reports/6_final.png)
+
+views-top-rne: final-top-rne
+	$(call stage,$(TOP_RNE)/bcu_top_FF.spef,$(TOP_RNE)/6_final.odb $(TILE_RNE)/bcu_tile_SS.lib $(TILE_RNE)/bcu_tile_TT.lib $(TILE_RNE)/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) flow/bcu_top/setup.tcl $(LIB)/views.tcl $(LIB)/view_derate.tcl,$(TOP_RNE)/logs/views.log,$(TOP_RNE_ENV) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TOP_RNE_ENV) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TOP_RNE_ENV) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
+
+# the hand-off folders of both revisions
+include flow/handoff.mk

@@ -69,10 +69,84 @@ across the strip's height (eight rows of via points, at y = 6 + 20k um). A
 coarser feed raises the top's share of the drop, whose limit is 1.5% of the
 supply (the tile's own 1.0% comes on top).
 
-Views
------
+Hand-off
+--------
 
-For each revision (base and round-to-nearest) and each level: the routed
-database, GDS, LEF abstract, Liberty at the slow, typical and fast corners,
-netlist, SPEF per corner and the SDC per mode. The tile's abstract and Liberty
-are for the cluster owner, who places the strip as one block.
+Both revisions are handed off, each in a folder of its own that holds one
+folder per level and a manifest:
+
+========== ============================== =================================
+Revision   Folder                         Levels
+========== ============================== =================================
+base       ``build/handoff/base``         ``bcu_tile``, ``bcu_top``
+rne        ``build/handoff/rne``          ``bcu_tile_rne``, ``bcu_top_rne``
+========== ============================== =================================
+
+``make handoff-base`` and ``make handoff-rne`` gather them (``make handoff``
+both). They copy what the levels' stages and sign-off runs have written and
+rebuild nothing. A target stops when an input is absent, naming every missing
+file, or when a report cannot be read. It also stops when the database or GDS
+is not the one that the level's sign-off run judged, or when a file that a run
+read (a view, an SDC or the tile's sign-off report) has changed since.
+
+The round-to-nearest levels keep the cell names ``bcu_tile`` and ``bcu_top``
+because the revision changes no pin, and the views are named after the cell
+(CELL) in both revisions. The tile's abstract and Liberty are for the cluster
+owner, who places the strip as one block.
+
+======================= ============================================ ==========================
+View                    File in the level's folder                   Run
+======================= ============================================ ==========================
+routed database         ``CELL.odb``                                 final stage
+GDS                     ``CELL.gds``                                 final stage
+LEF abstract            ``CELL.lef``                                 view stage
+Liberty                 ``CELL_SS.lib``, ``CELL_TT.lib``,            view stage (SS and FF are
+                        ``CELL_FF.lib``                              estimates)
+netlist                 ``CELL.v``                                   sign-off run
+SPEF                    ``CELL_SS.spef``, ``CELL_TT.spef``,          sign-off run
+                        ``CELL_FF.spef``
+SDC                     ``CELL_func.sdc``, ``CELL_shift.sdc``        ``constraints/``
+worst setup paths       ``timing/MODE_CORNER_setup.rpt``             sign-off run (SS and FF
+                                                                     are estimates)
+worst hold paths        ``timing/MODE_CORNER_hold.rpt``              sign-off run (SS and FF
+                                                                     are estimates)
+IR drop                 ``ir/VDD.log``, ``ir/VSS.log``, node         sign-off run (estimates)
+                        voltages and source currents
+                        (``ir/NET.voltage.csv``,
+                        ``ir/NET.current.csv``)
+summary                 ``summary.txt``                              hand-off target
+======================= ============================================ ==========================
+
+The stages and runs of each level:
+
+================ ================================== ========================== ==================
+Level            Final and view stages              Sign-off run               Hand-off target
+================ ================================== ========================== ==================
+``bcu_tile``     ``final-tile``, ``views-tile``     ``build/so_tile_full``     ``handoff-base``
+``bcu_top``      ``final-top``, ``views-top``       ``build/so_top_full``      ``handoff-base``
+``bcu_tile_rne`` ``final-tile-rne``,                ``build/so_tile_rne_full`` ``handoff-rne``
+                 ``views-tile-rne``
+``bcu_top_rne``  ``final-top-rne``,                 ``build/so_top_rne_full``  ``handoff-rne``
+                 ``views-top-rne``
+================ ================================== ========================== ==================
+
+The summary gives the worst setup slack (WNS), the total negative setup slack
+(TNS) and the worst hold slack of every mode and corner, the worst IR drop of
+each net, and the verdict line of the sign-off run with its folder. WNS and
+hold are read from the path reports. TNS adds up the negative slack of every
+endpoint that the run's timer listed, since the path reports hold only the
+five worst paths of each group. ``manifest.tsv`` lists every file with its
+size, SHA-256 and source, the commit of the checkout that gathered it and
+whether that working tree was clean. A hand-off for release must be gathered
+from a clean checkout.
+
+``fakeram7_256x32`` has a typical Liberty view only, and the SDCs derate its
+arcs by 10% each way. Every timing figure at SS and FF, and the Liberty views
+at those corners, rest on that derated view and are estimates. The IR drop
+takes the SRAMs' power from the same view and is an estimate too.
+
+The sign-off run extracts each level once with the kit's single set of rules,
+and the three SPEF files of a level are identical. The SDCs read the mean
+clock arrival at the port registers through ``at_mean_arrival``, which they
+source from the installed sign-off command. A timer that reads them needs
+that file.

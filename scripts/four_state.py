@@ -15,13 +15,13 @@ BENCH = Path(__file__).resolve().parent / "four_state_tb.sv"
 SRAM_MODEL = REPO / "tb" / "models" / "fakeram7_256x32.sv"
 
 
-def rtl_sources(replacements):
-    design = json.loads((REPO / "design.json").read_text())
+def rtl_sources(design_file, replacements):
+    design = json.loads((REPO / design_file).read_text())
     files = [REPO / name for name in design["files"]]
     for replacement in replacements:
         matches = [index for index, path in enumerate(files) if path.name == Path(replacement).name]
         if len(matches) != 1:
-            raise CannotRun(f"{replacement} replaces no file of design.json")
+            raise CannotRun(f"{replacement} replaces no file of {design_file}")
         files[matches[0]] = Path(replacement).resolve()
     files += sorted((REPO / "tb" / "models").glob("*.sv")) + sorted((REPO / "tb" / "models").glob("*.v"))
     for path in files:
@@ -55,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser(description="four-state simulation of bcu_top after reset")
     parser.add_argument("--netlist", nargs="+", metavar="FILE",
                         help="gate netlists (top first, then the tile) in place of the RTL")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL files are simulated")
     parser.add_argument("--replace", nargs="+", default=[], metavar="FILE",
                         help="RTL files that stand in for those of the same name")
     parser.add_argument("--cycles", type=int, default=300, help="core cycles checked after the resets")
@@ -69,7 +70,7 @@ def main():
         if args.netlist:
             sources, _ = prepare([Path(name).resolve() for name in args.netlist], "bcu_top", [SRAM_MODEL], folder)
         else:
-            sources = rtl_sources(args.replace)
+            sources = rtl_sources(args.design, args.replace)
         text = simulate(sources, folder, args.cycles)
         summary = re.search(r"^summary samples (\d+) unknown (\d+) accesses (\d+)$", text, re.M)
         observed = re.search(r"^observed scan_out (\d+) (\d+) (\d+) ntt_data (\d+) (\d+) (\d+) reg_rdata (\d+) (\d+) (\d+)$", text, re.M)

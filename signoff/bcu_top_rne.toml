@@ -1,14 +1,37 @@
-include = "signoff/bcu_top.limits.toml"
+include = "signoff/bcu_top.common.toml"
 design = "designs/bcu_top_rne.json"
 patience = 4
+
+[vars]
+tile_views = "build/bcu_tile_rne"
+tile_report = "build/so_tile_rne_full/report.json"
+
+[files]
+synth = "build/bcu_top_rne/1_synth.v"
+odb = "build/bcu_top_rne/6_final.odb"
+gds = "build/bcu_top_rne/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["build/rne/src/tb/models/fakeram7_256x32.sv"]
 
-# scan flops, chains, lockup latches and their ports come from the flow
-[[inserted]]
-hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps each plain flop for a scan flop at the floorplan, stitches the chains after global placement and adds a lockup latch at each tile boundary"
+[[macro]]
+name = "bcu_tile"
+lef = "$tile_views/bcu_tile.lef"
+gds = "$tile_views/6_final.gds"
+lib = { slow = "$tile_views/bcu_tile_SS.lib", typical = "$tile_views/bcu_tile_TT.lib", fast = "$tile_views/bcu_tile_FF.lib" }
+# the revised tile's own whole run, for its power in the top's power and IR drop and for the levels check
+report = "$tile_report"
+
+# the revision's top is the base top's routed database, with the revised tile in its GDS and views
+[frozen]
+start = "build/bcu_top/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "The round-to-nearest change lies inside the tiles, whose abstract and pins are those of the base, so the top keeps every cell, pin and wire."
+
+# at most 200 cells added, removed, resized or moved, as for each tile
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 200

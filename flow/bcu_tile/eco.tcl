@@ -580,8 +580,11 @@ proc eco_counts {} {
 
 # A repair, if the new paths need one, buffers only the nets of the change and resizes
 # within a cell's footprint, since the base met timing at sign-off and its cells stay
-# where they are.
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+# where they are. Hold is repaired to a margin: the top's flat timing reads hold inside
+# a tile a few ps worse than the tile alone, and the first ECO, repaired only below
+# zero, left the new scan paths 4.7 ps at sign-off.
+set eco_hold_margin 12
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $electrical > 0} {
   set held {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && ![changed_net $net]} {
@@ -598,8 +601,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   if {$setup_slack < 0} {
     repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
-  if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin 5 -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  if {$hold_slack < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
   legalize
   global_route -end_incremental

@@ -22,12 +22,13 @@ set top_routing_layer M7
 set place_density 0.45
 set slvt_limit 0.27
 
-# the tile's abstract, from its placed database
+# the tile's views, those of the round-to-nearest revision when TILE_VIEWS names them
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "$repo/build/bcu_tile"}]
 proc block_libs {corner} {
-  return [list $::repo/build/bcu_tile/bcu_tile_$corner.lib]
+  return [list $::tile_views/bcu_tile_$corner.lib]
 }
 proc block_lefs {} {
-  return [list $::repo/build/bcu_tile/bcu_tile.lef]
+  return [list $::tile_views/bcu_tile.lef]
 }
 
 # scan lockup latch at each tile boundary
