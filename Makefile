@@ -207,11 +207,11 @@ four-state:
 	python3 scripts/four_state.py --netlist $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --out $(CHECKS)/four_state
 
 # The scan shift simulations are kept while their netlists and scripts keep their
-# content, since the top's takes about 90 minutes.
+# content (Verilator, about 4 minutes for the top).
 SCAN_SCRIPTS := scripts/scan_shift.py scripts/gate_netlist.py tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.v
 
 scan-shift-tile:
-	$(call stage,$(CHECKS)/scan_shift_tile/passed,$(TILE_SO)/layout/final.v $(SCAN_SCRIPTS),$(CHECKS)/scan_shift_tile.log,python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk --out $(CHECKS)/scan_shift_tile && touch $(CHECKS)/scan_shift_tile/passed)
+	$(call stage,$(CHECKS)/scan_shift_tile/passed,$(TILE_SO)/layout/final.v $(SCAN_SCRIPTS),$(CHECKS)/scan_shift_tile.log,python3 scripts/scan_shift.py $(TILE_SO)/layout/final.v --top bcu_tile --clocks clk --jobs $(THREADS) --out $(CHECKS)/scan_shift_tile && touch $(CHECKS)/scan_shift_tile/passed)
 	@grep -h "SCAN_SHIFT" $(CHECKS)/scan_shift_tile.log
 
 # a second make waits for a simulation that is still running, then finds it current
@@ -221,7 +221,7 @@ scan-shift-top:
 
 .PHONY: scan-shift-top-stage
 scan-shift-top-stage:
-	$(call stage,$(CHECKS)/scan_shift_top/passed,$(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v $(SCAN_SCRIPTS),$(CHECKS)/scan_shift_top.log,python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top --out $(CHECKS)/scan_shift_top && touch $(CHECKS)/scan_shift_top/passed)
+	$(call stage,$(CHECKS)/scan_shift_top/passed,$(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v $(SCAN_SCRIPTS),$(CHECKS)/scan_shift_top.log,python3 scripts/scan_shift.py $(TOP_SO)/layout/final.v $(TILE_SO)/layout/final.v --top bcu_top --jobs $(THREADS) --out $(CHECKS)/scan_shift_top && touch $(CHECKS)/scan_shift_top/passed)
 	@grep -h "SCAN_SHIFT" $(CHECKS)/scan_shift_top.log
 
 flat-timing:

@@ -14,6 +14,22 @@ bcu_tile,setup_slack_ns,0.060742
 bcu_tile,synth_cells,47124
 bcu_tile,timed_endpoints,19566
 bcu_tile,wire_length_um,198767
+bcu_tile_rne,bench_poly_cycles,589948
+bcu_tile_rne,bench_stream_end_ns,25302
+bcu_tile_rne,bench_stream_start_ns,19418
+bcu_tile_rne,cell_area_um2,6895.76
+bcu_tile_rne,core_area_um2,14498.4
+bcu_tile_rne,die_area_um2,15013
+bcu_tile_rne,eco_cells,153
+bcu_tile_rne,excepted_endpoints,0
+bcu_tile_rne,exceptions,2
+bcu_tile_rne,hold_slack_ns,0.012718
+bcu_tile_rne,period_ns,1
+bcu_tile_rne,power_mw,47.2318
+bcu_tile_rne,setup_slack_ns,0.051623
+bcu_tile_rne,synth_cells,47181
+bcu_tile_rne,timed_endpoints,19694
+bcu_tile_rne,wire_length_um,202504
 bcu_top,bench_poly_cycles,589948
 bcu_top,bench_stream_end_ns,25302
 bcu_top,bench_stream_start_ns,19418

@@ -5,6 +5,9 @@ from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
 VT_TAGS = ("R", "L", "SL")
+VT_LIBRARIES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+LIBERTY_FAMILIES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+ICG_MODEL = REPO / "tb" / "models" / "ICGx1_ASAP7_75t_R.v"
 
 # sequential outputs switch 20 ps after the clock, so that the zero-delay clock
 # buffers ahead of one flop cannot let it sample a neighbour's new value
@@ -63,6 +66,46 @@ def physical_cells():
     return sorted(names)
 
 
+def liberty_files():
+    files = []
+    for family in LIBERTY_FAMILIES:
+        for tag in VT_TAGS:
+            found = sorted((kit_dir() / "lib" / "NLDM").glob(f"asap7sc7p5t_{family}_{VT_LIBRARIES[tag]}_TT_nldm_*.lib*"))
+            if len(found) != 1:
+                raise CannotRun(f"expected one {family} {VT_LIBRARIES[tag]} TT Liberty file in the kit, found {len(found)}")
+            files.append(found[0])
+    return files
+
+
+def write_liberty_models(folder, used):
+    """zero-delay models of the used cells from the functions, ff and latch
+    groups of the kit's TT Liberty, and the project's clock gate model"""
+    models = folder / "cell_models.v"
+    script = [f"read_liberty -ignore_miss_func {path}" for path in liberty_files()]
+    script.append("select " + " ".join(sorted(used)))
+
+    # Each function is remapped by ABC because the scan flop's Liberty next state
+    # carries a consensus term on D. Once it is gone, a scan enable tied to 1
+    # lets Verilator drop the functional logic behind every D pin.
+    script += ["proc", "abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX", "opt_clean", f"write_verilog -noattr -selected {models}"]
+    (folder / "cell_models.ys").write_text("\n".join(script) + "\n")
+    models.unlink(missing_ok=True)
+    log = folder / "cell_models.log"
+    with open(log, "w") as stream:
+        result = subprocess.run(["yosys", "-q", "-s", str(folder / "cell_models.ys")], stdout=stream, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not models.is_file():
+        raise CannotRun(f"yosys could not read the kit's Liberty, see {log}")
+
+    # the ICG's statetable has no function that read_liberty takes
+    if not ICG_MODEL.is_file():
+        raise CannotRun(f"missing file {ICG_MODEL}")
+    gate = ICG_MODEL.read_text()
+    copies = [re.sub(r"\bICGx1_ASAP7_75t_R\b", cell_name("ICGx1", tag), gate) for tag in VT_TAGS]
+    gates = folder / "clock_gate_models.v"
+    gates.write_text("\n".join(copies))
+    return [models, gates]
+
+
 def cell_name(base, tag):
     return f"{base}_ASAP7_75t_{tag}"
 
@@ -101,9 +144,12 @@ def write_wrappers(cells, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def prepare(netlists, top, macro_models, folder, json_out=False):
-    """flatten the netlists under top and write a simulation copy whose cells are
-    the wrappers, returns (verilog files to simulate, flat json or None)"""
+def prepare(netlists, top, macro_models, folder, json_out=False, engine="iverilog"):
+    """flatten the netlists under top and write a simulation copy, returns
+    (verilog files to simulate, flat json or None)
+
+    iverilog gets one flat module on the wrapped kit models, and verilator gets
+    the hierarchy on cell models made from the Liberty."""
     folder.mkdir(parents=True, exist_ok=True)
     for path in list(netlists) + list(macro_models):
         if not Path(path).is_file():
@@ -112,28 +158,39 @@ def prepare(netlists, top, macro_models, folder, json_out=False):
     stubs = folder / "cell_stubs.v"
     wrappers = folder / "cell_wrappers.v"
     write_stubs(cells, stubs)
-    write_wrappers(cells, wrappers)
+    if engine == "iverilog":
+        write_wrappers(cells, wrappers)
 
     flat = folder / f"{top}_flat.v"
     flat_json = folder / f"{top}_flat.json"
+    hierarchy = folder / f"{top}_cells.v"
+    physical = "delete " + " ".join(f"t:{name}" for name in physical_cells())
     mapping = " ".join(f"-map {cell_name(base, tag)} {cell_name(base, tag)}_sim" for base in cells for tag in VT_TAGS)
     script = [f"read_verilog -lib {stubs}"]
     script += [f"read_verilog -sv -lib {model}" for model in macro_models]
     script += [f"read_verilog {netlist}" for netlist in netlists]
-    script += [
-        f"hierarchy -check -top {top}",
-        "flatten",
-        "delete " + " ".join(f"t:{name}" for name in physical_cells()),
-    ]
+    script.append(f"hierarchy -check -top {top}")
+    if engine != "iverilog":
+        script += [physical, f"write_verilog -noattr {hierarchy}"]
+    script += ["flatten", physical]
     if json_out:
         script.append(f"write_json {flat_json}")
-    script += [f"chtype {mapping}", f"write_verilog -noattr {flat}"]
+    if engine == "iverilog":
+        script += [f"chtype {mapping}", f"write_verilog -noattr {flat}"]
     (folder / "flatten.ys").write_text("\n".join(script) + "\n")
+    netlist_out = flat if engine == "iverilog" else hierarchy
+    for stale in (netlist_out, flat_json):
+        stale.unlink(missing_ok=True)
     log = folder / "flatten.log"
     with open(log, "w") as stream:
         result = subprocess.run(["yosys", "-q", "-s", str(folder / "flatten.ys")], stdout=stream, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not flat.is_file():
+    if result.returncode != 0 or not netlist_out.is_file():
         tail = log.read_text().strip().splitlines()[-5:]
         raise CannotRun("yosys could not flatten the netlist: " + " | ".join(tail))
-    sources = [str(wrappers)] + [str(path) for path in model_files()] + [str(model) for model in macro_models] + [str(flat)]
+    if engine == "iverilog":
+        sources = [str(wrappers)] + [str(path) for path in model_files()] + [str(model) for model in macro_models] + [str(flat)]
+    else:
+        used = set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", hierarchy.read_text(), re.M))
+        models = write_liberty_models(folder, used)
+        sources = [str(path) for path in models] + [str(model) for model in macro_models] + [str(hierarchy)]
     return sources, (flat_json if json_out else None)

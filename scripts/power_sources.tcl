@@ -32,7 +32,7 @@ foreach name {VDD VSS} {
 }
 
 # replace the lines between the markers in the top's configuration
-set path $repo/signoff/bcu_top.toml
+set path $repo/signoff/bcu_top.common.toml
 set file [open $path]
 set text [read $file]
 close $file

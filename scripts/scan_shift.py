@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -128,22 +130,27 @@ class Netlist:
                 raise ChainFault(f"chain {chain} is broken at {name}, whose output is open")
 
 
-def write_bench(folder, top, ports, clocks, cycles):
+def port_connections(ports, clocks, scan_in, scan_out, clock):
     connections = []
     for name, port in ports.items():
         width = len(port["bits"])
         if name == "scan_in":
-            connections.append(f".{name}(scan_in_drive)")
+            connections.append(f".{name}({scan_in})")
         elif name == "scan_out":
-            connections.append(f".{name}(scan_out_seen)")
+            connections.append(f".{name}({scan_out})")
         elif port["direction"] != "input":
             continue
         elif name in clocks:
-            connections.append(f".{name}(clock)")
+            connections.append(f".{name}({clock})")
         elif name == "scan_en" or name.endswith("_n"):
             connections.append(f".{name}({width}'b{'1' * width})")
         else:
             connections.append(f".{name}({width}'b0)")
+    return connections
+
+
+def write_bench(folder, top, ports, clocks, cycles):
+    connections = port_connections(ports, clocks, "scan_in_drive", "scan_out_seen", "clock")
     inputs = len(ports["scan_in"]["bits"])
     outputs = len(ports["scan_out"]["bits"])
     text = f"""`timescale 1ns/1ps
@@ -184,6 +191,115 @@ endmodule
     return bench
 
 
+def write_harness(folder, top, ports, clocks):
+    """verilator top level and its C++ loop, with the same drive and sample
+    points as the iverilog bench"""
+    connections = port_connections(ports, clocks, "scan_in_drive", "scan_out_seen", "clock")
+    inputs = len(ports["scan_in"]["bits"])
+    outputs = len(ports["scan_out"]["bits"])
+    if max(inputs, outputs) > 64:
+        raise CannotRun("the harness takes at most 64 scan chains")
+    wrapper = folder / "scan_shift_top.sv"
+    wrapper.write_text(f"""module scan_shift_top (
+  input clock,
+  input [{inputs - 1}:0] scan_in_drive,
+  output [{outputs - 1}:0] scan_out_seen
+);
+  {top} dut ({", ".join(connections)});
+endmodule
+""")
+    harness = folder / "scan_shift_main.cpp"
+    harness.write_text(f"""#include <cstdint>
+#include <cstdio>
+#include <fstream>
+#include <memory>
+#include <string>
+#include <vector>
+#include "Vscan_shift_top.h"
+#include "verilated.h"
+
+int main(int argc, char** argv) {{
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+    auto model = std::make_unique<Vscan_shift_top>(context.get());
+
+    std::vector<uint64_t> stimulus;
+    std::ifstream input("{folder / 'stimulus.txt'}");
+    std::string line;
+    while (std::getline(input, line)) {{
+        if (!line.empty()) stimulus.push_back(std::stoull(line, nullptr, 2));
+    }}
+    if (stimulus.empty()) return 2;
+    FILE* samples = std::fopen("{folder / 'samples.txt'}", "w");
+    if (!samples) return 2;
+
+    model->clock = 0;
+    model->scan_in_drive = stimulus[0];
+    model->eval();
+    for (size_t cycle = 1; cycle < stimulus.size(); ++cycle) {{
+        model->clock = 1;
+        model->eval();
+        model->clock = 0;
+        model->eval();
+
+        // drive after the falling edge, sample before the next rising edge
+        model->scan_in_drive = stimulus[cycle];
+        model->eval();
+        uint64_t seen = model->scan_out_seen;
+        for (int bit = {outputs - 1}; bit >= 0; --bit) std::fputc('0' + ((seen >> bit) & 1), samples);
+        std::fputc('\\n', samples);
+    }}
+    model->final();
+    std::fclose(samples);
+    return 0;
+}}
+""")
+    return [wrapper, harness]
+
+
+def run(command, log, timeout, folder, what):
+    with open(log, "w") as stream:
+        process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, cwd=folder, start_new_session=True)
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            # the compilers started by verilator's make go with it
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CannotRun(f"{what} ran past {timeout} s, see {log}")
+    if code != 0:
+        errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("%Error")]
+        raise CannotRun(f"{what} exited with {code}, see {log}" + (f": {errors[0]}" if errors else ""))
+
+
+def simulate_iverilog(folder, sources, top, ports, clocks, cycles, timeout):
+    bench = write_bench(folder, top, ports, clocks, cycles)
+    binary = folder / "scan_shift.vvp"
+    run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(binary), *sources, str(bench)],
+        folder / "compile.log", timeout, folder, "iverilog")
+    run(["vvp", "-n", str(binary)], folder / "run.log", timeout, folder, "vvp")
+
+
+def simulate_verilator(folder, sources, top, ports, clocks, jobs, seed, timeout):
+    build = folder / "verilator"
+    shutil.rmtree(build, ignore_errors=True)
+    wrapper, harness = write_harness(folder, top, ports, clocks)
+
+    # The models have zero delay, so a flop takes its neighbour's old value only
+    # because every flop writes through a nonblocking assignment and the clock
+    # tree settles before the nonblocking region.
+    command = ["verilator", "--cc", "--exe", "--build", "--top-module", "scan_shift_top",
+               "--Mdir", str(build), "-o", "scan_shift_sim", "--verilate-jobs", str(jobs), "--build-jobs", str(jobs),
+               "-Wno-fatal", "-Wwarn-UNDRIVEN", "-Werror-UNDRIVEN", "-Werror-MULTIDRIVEN",
+               "--x-assign", "unique", "--x-initial", "unique",
+               "-CFLAGS", "-O1", *sources, str(wrapper), str(harness)]
+    run(command, folder / "compile.log", timeout, folder, "verilator")
+
+    # start from a random state in place of the unknowns
+    run([str(build / "scan_shift_sim"), "+verilator+rand+reset+2", f"+verilator+seed+{seed}"],
+        folder / "run.log", timeout, folder, "the verilated model")
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation through every chain of a netlist")
     parser.add_argument("netlists", nargs="+", help="gate netlists, the top first, then any block it instantiates")
@@ -191,17 +307,23 @@ def main():
     parser.add_argument("--clocks", default="clk,reg_clk", help="clock ports, all driven by one shift clock")
     parser.add_argument("--margin", type=int, default=80, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", choices=("verilator", "iverilog"), default="verilator")
+    parser.add_argument("--jobs", type=int, default=4, help="verilator and C++ compiler jobs")
+    parser.add_argument("--timeout", type=int, help="seconds allowed for each compile and run (verilator 1800, iverilog 14400)")
     parser.add_argument("--out", default=str(REPO / "build" / "checks" / "scan_shift"))
     args = parser.parse_args()
+    timeout = args.timeout or {"verilator": 1800, "iverilog": 14400}[args.simulator]
 
-    folder = Path(args.out) / args.top
+    folder = Path(args.out).resolve() / args.top
     folder.mkdir(parents=True, exist_ok=True)
     start = time.time()
     try:
-        for tool in ("yosys", "iverilog", "vvp"):
+        tools = ("yosys", "iverilog", "vvp") if args.simulator == "iverilog" else ("yosys", "verilator", "make", "c++")
+        for tool in tools:
             if shutil.which(tool) is None:
                 raise CannotRun(f"{tool} is not installed")
-        sources, flat_json = prepare([Path(name).resolve() for name in args.netlists], args.top, [SRAM_MODEL], folder, json_out=True)
+        sources, flat_json = prepare([Path(name).resolve() for name in args.netlists], args.top, [SRAM_MODEL], folder,
+                                     json_out=True, engine=args.simulator)
         design = json.loads(flat_json.read_text())
         if args.top not in design["modules"]:
             raise CannotRun(f"no module {args.top} in the flattened netlist")
@@ -247,21 +369,19 @@ def main():
     generator = random.Random(args.seed)
     stimulus = [[generator.randint(0, 1) for _ in range(width)] for _ in range(cycles)]
     (folder / "stimulus.txt").write_text("".join("".join(str(row[index]) for index in reversed(range(width))) + "\n" for row in stimulus))
-    bench = write_bench(folder, args.top, module["ports"], clocks, cycles)
-    binary = folder / "scan_shift.vvp"
     samples_file = folder / "samples.txt"
     samples_file.unlink(missing_ok=True)
-    with open(folder / "compile.log", "w") as stream:
-        result = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(binary), *sources, str(bench)],
-                                stdout=stream, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        print(f"SCAN_SHIFT FAIL: cannot run: iverilog failed, see {folder / 'compile.log'}")
+    try:
+        if args.simulator == "iverilog":
+            simulate_iverilog(folder, sources, args.top, module["ports"], clocks, cycles, timeout)
+        else:
+            simulate_verilator(folder, sources, args.top, module["ports"], clocks, args.jobs, args.seed, timeout)
+    except CannotRun as error:
+        print(f"SCAN_SHIFT FAIL: cannot run: {error}")
         return 1
-    with open(folder / "run.log", "w") as stream:
-        result = subprocess.run(["vvp", "-n", str(binary)], stdout=stream, stderr=subprocess.STDOUT)
     samples = samples_file.read_text().split() if samples_file.is_file() else []
-    if result.returncode != 0 or len(samples) != cycles - 1:
-        print(f"SCAN_SHIFT FAIL: cannot run: {len(samples)} of {cycles - 1} samples written, see {folder / 'run.log'}")
+    if len(samples) != cycles - 1:
+        print(f"SCAN_SHIFT FAIL: cannot run: {len(samples)} of {cycles - 1} samples written by {args.simulator}")
         return 1
 
     # sample k holds what the chain's last flop took at rising edge k - 1
@@ -281,7 +401,8 @@ def main():
             failed += 1
             cycle, seen, expected = wrong[0]
             print(f"chain {chain}: {len(wrong)} of {cycles - length} bits wrong, first at cycle {cycle}: {seen} for {expected}")
-    figures = f"{len(chains)} chains, {len(chained)} flops, {cycles} shift cycles, {compared} bits compared, {time.time() - start:.0f} s"
+    figures = (f"{len(chains)} chains, {len(chained)} flops, {cycles} shift cycles, {compared} bits compared, "
+               f"{args.simulator}, {time.time() - start:.0f} s")
     if failed or len(chained) != len(scan_flops):
         print(f"SCAN_SHIFT FAIL: {failed} chains shift wrongly, {len(scan_flops) - len(chained)} scan flops off the chains ({figures})")
         return 1
