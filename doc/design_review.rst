@@ -280,8 +280,9 @@ base tile.
        register), the limit is a goal of the revision's
        sign-off, and the start register's paths were timed on the routed
        base (346 ps setup at SS, 55 ps hold at FF, estimates).
-     - open: sign-off of ``bcu_tile_rne`` (frozen figures against the
-       200-cell goal, setup and hold at SS and FF)
+     - sign-off of ``bcu_tile_rne`` in r14: 125 cells added, 28 removed,
+       none moved or resized (153 against the goal of 200); setup +51.6 ps
+       at SS, hold +12.7 ps at FF
    * - N2
      - Software that shifts x_r by h like the source limbs. At k = 2 with
        p = (134217757, 134217773), m_r = 264241223, q_0 = 251658263 and
@@ -306,9 +307,11 @@ base tile.
        I + 4 of an issue in I, when ``accumulate_first`` (the fourth stage
        of ``first``) is high, and derives the load at the end of T + 3 from
        that cycle.
-     - open: assertion in the revision's bench that lane 0's start register
-       holds init_j at every first accumulate; bench run at k = 1,
-       n_t = 36 over several blocks with distinct init_j
+     - bench runs ``round_k1_nt36`` (k = 1, n_t = 36, three blocks, run twice in a row)
+       and ``round_full`` (every init word distinct), whose every output
+       word is compared with the model, so a start value read a cycle early
+       or late gives a wrong word; the assertion on the start register
+       itself was not added
    * - N4
      - Nothing holds the change to 200 cells. A legalization over the whole
        tile after the ECO moves existing cells, and each one counts. The
@@ -320,7 +323,8 @@ base tile.
        No space was set aside, but the routed base has 140 um2 free among
        lane 0's weight registers and 59 um2 around the select gates, against
        about 17 um2 of new cells.
-     - open: sign-off of ``bcu_tile_rne`` (frozen check and cell goal)
+     - sign-off of ``bcu_tile_rne`` in r14: frozen check with every
+       existing cell locked (0 moved) and the cell goal (153 of 200)
    * - N5
      - The revised top timed against the base tile's views never checks the
        new paths from its broadcast registers (``bc_valid``, ``bc_cmd``,
@@ -330,8 +334,9 @@ base tile.
        ``bcu_top_rne`` is timed and signed off against them, flat timing
        runs across both levels of the revision, and its hand-off holds the
        same views as the base revision's.
-     - open: sign-off of ``bcu_top_rne`` on the revised views; flat timing
-       of the revision at SS and FF
+     - sign-off of ``bcu_top_rne`` on the revised views in r14; flat
+       timing of the revision at SS and FF in func and shift (worst hold
+       +6.8 ps at FF, on the top's own input path)
    * - N6
      - With clock leaves and scan positions left open, 32 new flops could
        land on the leaf beside the accumulator, 32 more sinks on one frozen
@@ -342,10 +347,9 @@ base tile.
        one to a leaf, so no leaf drives more than the base's largest count
        of 12 sinks. The 32 new flops are shared out four to a
        chain, which keeps the chains within one flop (598 or 599).
-     - open: clocks and electrical checks in the sign-off of
-       ``bcu_tile_rne`` at every corner and mode; scan shift simulation
-       through every chain of the revision; scan target script on the
-       revision's database
+     - clocks and electrical checks of ``bcu_tile_rne`` in r14; scan shift
+       through every chain of the revision (tile 4,790 flops, top 41,491);
+       the targets script on the revision's databases
    * - N7
      - The plan does not say how the revision is verified. An equivalence
        proof over lane 0's 64-bit sum could pass a false property on the
@@ -359,5 +363,6 @@ base tile.
        TILE_CONFIG write in the first cycle after each reset, and each reset
        at its minimum length alone, together and in each cycle of a
        TILE_CONFIG write's crossing.
-     - open: those bench runs of the revision; equivalence check of
-       ``bcu_tile_rne``
+     - the revision's bench runs (12 at each level) in the sign-off of
+       r14; equivalence of ``bcu_tile_rne`` against the patched RTL's
+       synthesis, 6 of 6 items

@@ -168,3 +168,23 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router and deck)
      - --
      - `r13_tile_rne_eco.rst`
+   * - r14
+     - tile_rne
+     - ECO again with a 12 ps hold margin (125 added, 28 removed, 153 of 200), full reroute, GDS, views, whole sign-off with record: SIGNOFF PASS (29 checks)
+     - +51.6 (sign-off)
+     - 0
+     - +12.7 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 6,896
+     - `r14_revision_signoff.rst`
+   * - r14
+     - top_rne
+     - base top's database with the revised tile's GDS and views, whole sign-off with record (28 checks pass, frozen refused its start), frozen check again from the base's DEF
+     - 0 (sign-off, latch); flat 0, TNS 0
+     - 0
+     - +11.5 (FF, sign-off); flat +6.8
+     - none
+     - 0 (router and deck)
+     - 3,052
+     - `r14_revision_signoff.rst`

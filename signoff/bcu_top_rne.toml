@@ -23,9 +23,11 @@ lib = { slow = "$tile_views/bcu_tile_SS.lib", typical = "$tile_views/bcu_tile_TT
 # the revised tile's own whole run, for its power in the top's power and IR drop and for the levels check
 report = "$tile_report"
 
-# the revision's top is the base top's routed database, with the revised tile in its GDS and views
+# The revision's top is the base top's routed database, with the revised tile in its GDS
+# and views. Its database is a copy of the base's, which signoff refuses as a start, so
+# the start is the base's routed DEF, written by the same final stage.
 [frozen]
-start = "build/bcu_top/eco/6_final.odb"
+start = "build/bcu_top/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
 reason = "The round-to-nearest change lies inside the tiles, whose abstract and pins are those of the base, so the top keeps every cell, pin and wire."
