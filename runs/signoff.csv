@@ -46,3 +46,20 @@ bcu_top,setup_slack_ns,0
 bcu_top,synth_cells,13764
 bcu_top,timed_endpoints,14748
 bcu_top,wire_length_um,223461
+bcu_top_rne,bench_poly_cycles,589948
+bcu_top_rne,bench_stream_end_ns,25302
+bcu_top_rne,bench_stream_start_ns,19418
+bcu_top_rne,cell_area_um2,3051.73
+bcu_top_rne,core_area_um2,136632
+bcu_top_rne,die_area_um2,138913
+bcu_top_rne,eco_cells,0
+bcu_top_rne,excepted_endpoints,316
+bcu_top_rne,exceptions,18
+bcu_top_rne,hold_slack_ns,0.01147
+bcu_top_rne,max_delays_ns,1
+bcu_top_rne,period_ns,1
+bcu_top_rne,power_mw,388.312
+bcu_top_rne,setup_slack_ns,0
+bcu_top_rne,synth_cells,13764
+bcu_top_rne,timed_endpoints,14748
+bcu_top_rne,wire_length_um,223461
