@@ -130,6 +130,17 @@ Level            Final and view stages              Sign-off run               H
                  ``views-top-rne``
 ================ ================================== ========================== ==================
 
+The databases and views in use come from these runs:
+
+================ ======= =================================================
+Level            Run     Commit of its flow files and sign-off
+================ ======= =================================================
+``bcu_tile``     r12     ``65f9b27`` (the routed tile of r07, unchanged)
+``bcu_top``      r12     ``65f9b27``
+``bcu_tile_rne`` r14     ``44aeea3``
+``bcu_top_rne``  r14     ``386ee3b`` (database of ``bcu_top`` in r12)
+================ ======= =================================================
+
 The summary gives the worst setup slack (WNS), the total negative setup slack
 (TNS) and the worst hold slack of every mode and corner, the worst IR drop of
 each net, and the verdict line of the sign-off run with its folder. WNS and

@@ -40,8 +40,11 @@ routed database, which is the revision's database byte for byte, and signoff
 refuses a start that is the final layout itself (``error run: frozen.start is
 the final layout itself``), so the 200-cell goal had no figure either. The
 start is now the base's routed DEF, from the same final stage, and the frozen
-check passes alone (6 of 6 items, ``eco_cells = 0``). The whole run that
-compares the record is in the record table below.
+check passes alone (6 of 6 items, ``eco_cells = 0``). The next whole run
+passed 30 checks and failed ``record`` on the one figure that the first run
+could not write (``eco_cells``), which a run of the frozen check and the goals
+with ``--record`` then wrote. The last whole run (commit ``386ee3b``) gave
+SIGNOFF PASS, 31 checks, with the record compared.
 
 =========== ======== ============ ============ ============ ============
 Level       Mode     SS setup     SS hold      FF setup     FF hold
@@ -92,6 +95,7 @@ found equal to the hash of the stage's inputs with the previous
 stages (about 2.7 hours). A run from a clean checkout rebuilds them from the
 committed files.
 
-Not checked here: the revision's hand-off folder was gathered only after the
-whole ``bcu_top_rne`` run, and a clean-checkout ``make signoff`` of both
-revisions has not been completed.
+``make handoff`` then gathered both revisions' folders (62 files each,
+summaries in ``runs/r14_handoff_summaries.txt``) from a working tree with
+uncommitted documents. A clean-checkout ``make signoff`` of both revisions,
+the release run, has not been completed.

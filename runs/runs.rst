@@ -180,7 +180,7 @@ fast corner. Area is standard-cell area without the macros.
      - `r14_revision_signoff.rst`
    * - r14
      - top_rne
-     - base top's database with the revised tile's GDS and views, whole sign-off with record (28 checks pass, frozen refused its start), frozen check again from the base's DEF
+     - base top's database with the revised tile's GDS and views; whole sign-off: SIGNOFF PASS (31 checks, record compared) after the frozen check started from the base's DEF
      - 0 (sign-off, latch); flat 0, TNS 0
      - 0
      - +11.5 (FF, sign-off); flat +6.8

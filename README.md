@@ -23,58 +23,56 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Status
 
-The base revision (`bcu_tile`, `bcu_top`) is signed off: one `make signoff`
-run (r12) gives SIGNOFF PASS at both levels, the tile with 29 checks and the
-top with 30, each with `record` compared against `runs/signoff.csv`, and the
-project's own scripts pass on that run's netlists: four-state reset, scan
-shift through the tile's 8 chains and the top's 10 (41,235 flops), flat
-timing in func and shift at SS and FF, and the targets. `signoff/pending` is
-empty. The round-to-nearest revision (`bcu_tile_rne`, `bcu_top_rne`) is
-specified, reviewed, modelled and patched (RTL and testbench in `eco/`), and
-its bench passes at both levels. Its tile ECO (`flow/bcu_tile/eco.tcl`, run
-r13) adds 121 cells and removes 28 (149 of the 200 allowed) and passes 29
-checks of its whole sign-off, equivalence and the frozen check included,
-with `record` failing only because its figures are not yet recorded.
-`bcu_top_rne`, the revision's own scripts, the hand-off folder and release
-1.0 are not done, so that revision is **not signed off**.
+Both revisions are signed off level by level, and release 1.0 (one `make
+signoff` of all four levels from a clean checkout, at the release bars) has
+not been run.
 
-What r12 changed (record `runs/r12_tile_views.rst`): the tile's Liberty
-views now carry the 5% derates in their setup and hold arcs, are written at
-the slew the top is held to (100 ps at every tile input, a `max_transition`
-of the view), and the fast view times each output's earliest path. On the
-r11 netlists the old views were up to 93 ps optimistic against flat timing;
-on the rebuilt top the views are nowhere optimistic for setup at the tile
-inputs, and the path that missed by 27.3 ps in r11 has +64.4 ps flat. The
-top's synthesis no longer leaves cells that drive nothing (43 in r11), and
-the top has 23,146 cells (27,488 in r11).
-
-RTL freeze: the RTL is frozen at commit `a2160d7`; since then only
-assertions were added, which leave both levels' synthesized netlists
-byte-identical. Coverage is 100% of lines and branches at both levels.
-
-Figures below come from run r12, built by the Makefile's stages from the
-flow files of commit `65f9b27`, at which `make signoff` ran (tile of r07, unchanged, signed off again in
-r12).
-
-| Target | Specification | `bcu_tile` / `bcu_top` (r12) | `_rne` revision |
+| Level | Verdict | Run | Own scripts |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns | tile setup +60.7 ps; top met at every corner and mode (worst a lockup latch that borrows; flop to flop +34.0 ps); flat 0 ps (latch), TNS 0, in every mode at SS and FF | not signed off |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | tile +14.0 ps (FF); top +11.3 ps (FF), +37.8 ps (SS); flat +8 ps (func FF), +11 ps (shift FF) | not signed off |
-| register port | 200 MHz, 2.25 ns each way | in the SDC; met at both levels | -- |
-| scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; met (`ntt_ready` to `ntt_data` +27.6 ps at SS) | -- |
+| `bcu_tile` | SIGNOFF PASS, 29 checks, record compared | r12 (`make signoff`, commit `65f9b27`) | pass |
+| `bcu_top` | SIGNOFF PASS, 30 checks, record compared | r12 | pass (four-state, scan shift, flat timing, targets) |
+| `bcu_tile_rne` | SIGNOFF PASS, 29 checks, figures recorded | r14 (commit `44aeea3`) | pass |
+| `bcu_top_rne` | SIGNOFF PASS, 31 checks, record compared | r14 (commit `386ee3b`) | pass (record `runs/r14_revision_signoff.rst`) |
+
+`signoff/pending` is empty. The round-to-nearest revision is specified in the
+plan and interface documents, reviewed (N1 to N7 in the design review),
+modelled, and built from the frozen sources with the patches in `eco/`. Its
+tile is an ECO on the routed base tile (`flow/bcu_tile/eco.tcl`): 125 cells
+added, 28 tie cells removed, none moved or resized (153 of the 200 allowed).
+Its top is the base top's routed database, unchanged, with the revised tile's
+GDS and views. The hand-off folders of both revisions are gathered by `make
+handoff` (table in the integration notes).
+
+RTL freeze: the base RTL is frozen at commit `a2160d7`; since then only
+assertions were added, which leave both levels' synthesized netlists
+byte-identical. Coverage is 100% of lines and branches at both levels in both
+revisions.
+
+Figures below come from run r12 for the base (flow files of commit `65f9b27`;
+tile of r07, unchanged) and from run r14 for the revision (commit `44aeea3`,
+the top's whole run at commit `386ee3b`). The four levels' hand-off
+summaries are in `runs/r14_handoff_summaries.txt`, and the revised tile's
+layout is in [doc/images/bcu_tile_rne_route.png](doc/images/bcu_tile_rne_route.png).
+
+| Target | Specification | `bcu_tile` / `bcu_top` (r12) | `bcu_tile_rne` / `bcu_top_rne` (r14) |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns | tile setup +60.7 ps; top met in every mode and corner (worst a lockup latch that borrows; flop to flop +34.0 ps); flat 0 ps (latch), TNS 0, in every mode at SS and FF | tile +51.6 ps; top as the base (latch 0 ps); flat 0 ps (latch), TNS 0 |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | tile +14.0 ps (FF); top +11.3 ps (FF), +37.8 ps (SS); flat +8 ps (func FF), +11 ps (shift FF) | tile +12.7 ps (FF); top +11.5 ps (FF), +37.8 ps (SS); flat +7 ps (func FF), +12 ps (shift FF) |
+| register port | 200 MHz, 2.25 ns each way | in the SDC; met at both levels | met (same SDC) |
+| scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; met (`ntt_ready` to `ntt_data` +27.6 ps at SS) | met (same SDC) |
 | outline | about 6:1 | 913.8 x 152.0 um, 6.01:1 | unchanged |
-| tile utilization | 52% | 52.0% at the floorplan, 50.8% placed, 56.0% routed | -- |
+| tile utilization | 52% | 52.0% at the floorplan, 50.8% placed, 56.0% routed | 56.1% routed |
 | channels between tiles | at most 12 um | 6.05 um | unchanged |
-| routing layers | tile M6, top M7 | within them (sign-off routing check) | -- |
-| SLVT share | at most 28% of cells | tile 0.09%, top 1.9%, unit 0.19% | -- |
-| static IR drop, 1.5 mW per SRAM | 2.5% per rail | tile 0.49%, top 1.02% (VDD); summed 1.51% VDD, 1.49% VSS | -- |
-| port skew / clock-pin slew | 50 ps / 60 ps at TT | top 17.9 ps / 39.9 ps; tile 11.0 ps / 24.9 ps | -- |
+| routing layers | tile M6, top M7 | within them (sign-off routing check) | within them |
+| SLVT share | at most 28% of cells | tile 0.09%, top 1.9%, unit 0.19% | tile 0.09%, top 1.94%, unit 0.19% |
+| static IR drop, 1.5 mW per SRAM | 2.5% per rail | tile 0.49%, top 1.02% (VDD); summed 1.51% VDD, 1.49% VSS | tile 0.50%, top 1.03%; summed 1.53% VDD, 1.51% VSS |
+| port skew / clock-pin slew | 50 ps / 60 ps at TT | top 17.9 ps / 39.9 ps; tile 11.0 ps / 24.9 ps | top 17.9 ps / 39.9 ps; tile 12.2 ps / 25.0 ps |
 | latency, final accumulate to `ntt_data` | at most 13 cycles | 10, asserted in the RTL on every residue | unchanged (bench) |
 | throughput, 2^16 coefficients, k = 4, n_t = 24 | at most 600,000 cycles | 589,948 | 589,948 with ROUND set (bench) |
-| late change | at most 200 cells a tile added or moved | -- | 121 added, 28 removed, 0 moved (149); tile setup +40.6 ps, hold +4.7 ps (FF), r13 |
-| power, sustained workload | (no target) | tile 47.1 mW; top 387.0 mW with the eight tiles (SRAM power from their typical-only model, an estimate) | -- |
-| cells | 26,000 a tile, 14,000 top (planned) | 53,171 a tile routed (47,124 at synthesis), 23,146 top routed (13,764 at synthesis) | -- |
-| DRC | no class beyond a stock block's | tile 10,440 and top 116,971 markers, all of rules that stock blocks break too (top by rule in the r12 record) | -- |
+| late change | at most 200 cells a tile added or moved | -- | 125 added, 28 removed, 0 moved or resized (153); top unchanged (0) |
+| power, sustained workload | (no target) | tile 47.1 mW; top 387.0 mW with the eight tiles (SRAM power from their typical-only model, an estimate) | tile 47.2 mW; top 388.3 mW (estimate, as the base) |
+| cells | 26,000 a tile, 14,000 top (planned) | 53,171 a tile routed (47,124 at synthesis), 23,146 top routed (13,764 at synthesis) | 53,268 a tile (47,181 at synthesis), top 23,146 |
+| DRC | no class beyond a stock block's | tile 10,440 and top 116,971 markers, all of rules that stock blocks break too (top by rule in the r12 record) | tile 10,437 and top 116,803 stock markers, 0 beyond them |
 
 Known weaknesses:
 
@@ -101,8 +99,17 @@ Known weaknesses:
 - The top's route stage needs about 100 global-route iterations in the
   4.9 um bands, which detours the clock trunks; the timing stage routes
   every net again before it balances the clock.
-- The round-to-nearest tile has only 4.7 ps of hold at FF on two of its new
-  scan paths, which flat timing inside a block may read a few ps worse.
+- At the top, mutant 93 of the sign-off's draw (tile 6's start condition
+  of `block_count` stuck at 1) survives in both revisions, since the top
+  never sends a tile a command while it runs; the tile's own bench kills it.
+- The scan shift check runs two-state (Verilator, cell models from the
+  kit's Liberty), so it cannot see unknowns; only bits after each chain has
+  filled are compared.
+- The SDCs read the mean clock arrival at the port registers through
+  `at_mean_arrival`, which they source from the installed `signoff`
+  command, so a timer elsewhere needs that file.
+- `bcu_top_rne`'s frozen check starts from the base top's routed DEF, because
+  its database is a byte copy of the base's, which signoff refuses as a start.
 - 94.7% of the tile's 6,320 hold buffers are on scan paths; ordering the
   chains by clock leaf would save 531 of them, so the tile was not rebuilt
   for it.
@@ -120,11 +127,13 @@ the design off. The ASAP7 platform is read in place from `$FLOW_HOME`.
 |---|---|
 | `make test` | the checks run on every change (CI): model tests, `signoff` lock, design, bench, coverage and mutants at both levels, lock, design and bench of `bcu_tile_rne`, the tile flow through placement with its floorplan targets, and `signoff --early` at both levels |
 | `make place` | synthesis, floorplan, power grid, scan and placement of both levels |
-| `make` | every level to GDS and the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of the tile (`build/bcu_tile`) and of the top (`build/bcu_top/eco`); the SDCs are in `constraints/` |
-| `make signoff` | the views above, the tile's full sign-off, then the top's, then the project's own scripts (four-state reset, scan shift, flat timing, targets); a scan shift simulation is kept while its netlists keep their content |
+| `make` | every level of both revisions to GDS and its views: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of the tile (`build/bcu_tile`, `build/bcu_tile_rne`) and of the top (`build/bcu_top/eco`, `build/bcu_top_rne`); the SDCs are in `constraints/` |
+| `make signoff` | the above, the four whole sign-off runs (each tile before its top, the two revisions side by side), each revision's own scripts (four-state reset, scan shift, flat timing, targets) after its top's run, then the hand-off folders |
+| `make release` | `make signoff` at the release bars (`signoff run --release`), for a clean checkout |
+| `make handoff` | gathers `build/handoff/base` and `build/handoff/rne` from the built levels and their sign-off runs, rebuilding nothing |
 | `make proofs` | the two equivalence proofs of mutants that no test can catch (z3, SBY) |
-| `make rne-sources`, `make synth-tile-rne` | the round-to-nearest revision's sources (the frozen ones with the patches in `eco/` applied, in `build/rne/src`) and its synthesized tile |
-| `make power-sources` | regenerates the top's IR source points in `signoff/bcu_top.toml` from its routed M7 straps |
+| `make rne-sources`, `make views-tile-rne`, `make views-top-rne` | the round-to-nearest revision's sources (the frozen ones with the patches in `eco/` applied, in `build/rne/src`), its tile ECO and its top |
+| `make power-sources` | regenerates the top's IR source points in `signoff/bcu_top.common.toml` from its routed M7 straps |
 
 Test inputs written by the project are in `tests/cases/` (made by
 `model/make_cases.py`).
