@@ -245,6 +245,19 @@ finding, is covered in the plan (tile timing views) and in run r12.
      - The pictures come from the signed-off layouts, and ``flow/lib/gds.py``
        leaves the empty macro cells' frames and names out.
      - README, ``doc/images``
+   * - L14
+     - At the top, mutant 93 of the sign-off's draw survives in both
+       revisions: tile 6's load condition of ``block_count`` stuck at 1, so
+       that the register follows ``command_data`` in every cycle. It differs
+       from the design only if a broadcast command reaches a tile in
+       ``STATE_LOAD`` or ``STATE_RUN``, which the tile's own bench does (and
+       kills it) but the top's never does, since the sequencer refuses tile,
+       operation and block writes and a start while busy.
+     - low
+     - No fix to the design. A proof that no broadcast command reaches a
+       tile out of ``STATE_IDLE`` at the top, or a top-level test that
+       exposes the mutant, is still to come.
+     - open: listed among the README's weaknesses
 
 Round-to-nearest revision
 -------------------------
