@@ -89,10 +89,12 @@ test-flow: place-tile synth-top
 # mutants that change no result the tile can produce, which no test can catch
 .PHONY: proofs
 
-proofs:
+proofs: rne-sources
 	@mkdir -p $(CI)/proofs
 	z3 -T:600 tests/proofs/reducer_estimate.smt2 | tee $(CI)/proofs/reducer_estimate.log | grep -qx unsat
 	cd tests/proofs && sby -f -d $(CURDIR)/$(CI)/proofs/issue_running issue_running.sby
+	cd tests/proofs && sby -f -j $(THREADS) --prefix $(CURDIR)/$(CI)/proofs/results_left results_left.sby
+	cd tests/proofs && sby -f -j $(THREADS) --prefix $(CURDIR)/$(CI)/proofs/command_idle command_idle.sby
 
 BACKEND_SCRIPTS := flow/lib/kit.tcl flow/lib/open.tcl flow/lib/report.tcl flow/lib/timing.tcl
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x32.lef

@@ -246,18 +246,18 @@ finding, is covered in the plan (tile timing views) and in run r12.
        leaves the empty macro cells' frames and names out.
      - README, ``doc/images``
    * - L14
-     - At the top, mutant 93 of the sign-off's draw survives in both
-       revisions: tile 6's load condition of ``block_count`` stuck at 1, so
-       that the register follows ``command_data`` in every cycle. It differs
-       from the design only if a broadcast command reaches a tile in
-       ``STATE_LOAD`` or ``STATE_RUN``, which the tile's own bench does (and
-       kills it) but the top's never does, since the sequencer refuses tile,
-       operation and block writes and a start while busy.
+     - Mutant 93 of the top's draw in both revisions (tile 6 loads its block
+       count from the command register at every edge instead of at START)
+       passes every bench run at the top. The tile's own bench kills it.
      - low
-     - No fix to the design. A proof that no broadcast command reaches a
-       tile out of ``STATE_IDLE`` at the top, or a top-level test that
-       exposes the mutant, is still to come.
-     - open: listed among the README's weaknesses
+     - None needed: no command reaches a tile between its START and the end
+       of its operation, since the sequencer refuses tile writes and START
+       while busy, so the mutant is equivalent at the top.
+     - ``make proofs``: ``results_left`` and ``command_idle`` (SBY
+       induction, once for every target count from 1 to 36 in both
+       revisions; ``rst_n`` low for at least two edges, ``scan_en`` low).
+       That the block count is read only in RUN is argued from the code. A
+       sequencer without the busy refusal fails the proof.
 
 Round-to-nearest revision
 -------------------------
