@@ -102,6 +102,10 @@ Known weaknesses:
 - At the top, mutant 93 of the sign-off's draw (tile 6's start condition
   of `block_count` stuck at 1) survives in both revisions, since the top
   never sends a tile a command while it runs; the tile's own bench kills it.
+  It is proved equivalent at the top by induction (`make proofs`:
+  results_left and command_idle, both revisions, every target count); that
+  the tile reads the block count only while it runs is argued from the
+  code, not proved (design review, L14).
 - The scan shift check runs two-state (Verilator, cell models from the
   kit's Liberty), so it cannot see unknowns; only bits after each chain has
   filled are compared.
@@ -131,7 +135,7 @@ the design off. The ASAP7 platform is read in place from `$FLOW_HOME`.
 | `make signoff` | the above, the four whole sign-off runs (each tile before its top, the two revisions side by side), each revision's own scripts (four-state reset, scan shift, flat timing, targets) after its top's run, then the hand-off folders |
 | `make release` | `make signoff` at the release bars (`signoff run --release`), for a clean checkout |
 | `make handoff` | gathers `build/handoff/base` and `build/handoff/rne` from the built levels and their sign-off runs, rebuilding nothing |
-| `make proofs` | the two equivalence proofs of mutants that no test can catch (z3, SBY) |
+| `make proofs` | the equivalence proofs of the three mutants that no test can catch: two of the tile (z3, SBY) and the top's mutant 93 (SBY, results_left and command_idle) |
 | `make rne-sources`, `make views-tile-rne`, `make views-top-rne` | the round-to-nearest revision's sources (the frozen ones with the patches in `eco/` applied, in `build/rne/src`), its tile ECO and its top |
 | `make power-sources` | regenerates the top's IR source points in `signoff/bcu_top.common.toml` from its routed M7 straps |
 
