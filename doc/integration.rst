@@ -130,16 +130,25 @@ Level            Final and view stages              Sign-off run               H
                  ``views-top-rne``
 ================ ================================== ========================== ==================
 
-The databases and views in use come from these runs:
+The databases and views of release 1.0 come from one run, r15: ``make
+release`` from a clean checkout of commit ``4c3ca5a`` with an empty build
+folder, which rebuilt every level and signed all four off with
+``--release`` (record ``runs/r15_release.rst``):
 
-================ ======= =================================================
-Level            Run     Commit of its flow files and sign-off
-================ ======= =================================================
-``bcu_tile``     r12     ``65f9b27`` (the routed tile of r07, unchanged)
-``bcu_top``      r12     ``65f9b27``
-``bcu_tile_rne`` r14     ``44aeea3``
-``bcu_top_rne``  r14     ``386ee3b`` (database of ``bcu_top`` in r12)
-================ ======= =================================================
+================ ======= ============================================ =========================
+Level            Run     Verdict                                      Commit
+================ ======= ============================================ =========================
+``bcu_tile``     r15     SIGNOFF PASS, 29 checks, record compared     ``4c3ca5a``
+``bcu_top``      r15     SIGNOFF PASS, 30 checks, record compared     ``4c3ca5a``
+``bcu_tile_rne`` r15     SIGNOFF PASS, 30 checks, record compared     ``4c3ca5a``
+``bcu_top_rne``  r15     SIGNOFF PASS, 31 checks, record compared     ``4c3ca5a`` (database of
+                                                                      ``bcu_top``, same run)
+================ ======= ============================================ =========================
+
+Its layouts equal those of the earlier runs r12 (base) and r14 (revision)
+byte for byte in DEF. The summaries of its hand-off folders are in
+``runs/r15_handoff_summaries.txt``; each folder's ``manifest.tsv`` names
+commit ``4c3ca5a`` and a clean tree.
 
 The summary gives the worst setup slack (WNS), the total negative setup slack
 (TNS) and the worst hold slack of every mode and corner, the worst IR drop of

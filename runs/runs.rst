@@ -188,3 +188,43 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router and deck)
      - 3,052
      - `r14_revision_signoff.rst`
+   * - r15
+     - tile
+     - release 1.0 (``make release`` from a clean clone of ``4c3ca5a``): rebuilt to GDS, DEF equal to r07/r12; SIGNOFF PASS (29 checks, record compared, ``--release``)
+     - +60.7 (sign-off)
+     - 0
+     - +13.9 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 6,877
+     - `r15_release.rst`
+   * - r15
+     - top
+     - release 1.0: rebuilt through the timing stage, DEF equal to r12; SIGNOFF PASS (30 checks, record compared, ``--release``); own scripts pass
+     - 0 (sign-off, latch); flat 0, TNS 0
+     - 0
+     - +11.3 (FF, sign-off); flat +8
+     - none
+     - 0 (router and deck)
+     - 3,052
+     - `r15_release.rst`
+   * - r15
+     - tile_rne
+     - release 1.0: ECO again (125 added, 28 removed, 153 of 200), DEF equal to r14; SIGNOFF PASS (30 checks, record compared, ``--release``)
+     - +51.6 (sign-off)
+     - 0
+     - +12.7 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 6,896
+     - `r15_release.rst`
+   * - r15
+     - top_rne
+     - release 1.0: base top's database with the revised tile; SIGNOFF PASS (31 checks, record compared, ``--release``); own scripts pass
+     - 0 (sign-off, latch); flat 0, TNS 0
+     - 0
+     - +11.5 (FF, sign-off); flat +7
+     - none
+     - 0 (router and deck)
+     - 3,052
+     - `r15_release.rst`

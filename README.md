@@ -1,4 +1,4 @@
-# Bomu-BCU
+# Bomu-BCU, release 1.0
 
 Bomu-BCU is the ModDown and basis-conversion unit of a BFV accelerator. It
 converts the residues of each coefficient from a source base of up to eight
@@ -7,57 +7,69 @@ converts the residues of each coefficient from a source base of up to eight
 product. It is built in ASAP7 for 1.0 GHz at the slow corner as eight
 identical hardened tiles (`bcu_tile`, six 256x32 SRAMs each) and a top level
 (`bcu_top`) with the register port, sequencer, broadcast path and bus slices.
+Two revisions ship: the base and the round-to-nearest revision
+(`bcu_tile_rne`, `bcu_top_rne`), whose ROUND bit starts each accumulation
+from a per-limb constant; its tile is an ECO on the routed base tile.
 
 ![routed strip](doc/images/bcu_top_route.png)
 
-The routed strip of run r12 (913.8 x 152.0 um, drawn by `flow/lib/gds.py`):
-eight tiles between the north and south bands that hold the bus slices and
-the broadcast stages, and the west block with the register port and the
-sequencer. The routed tile of run r07 is in
-[doc/images/bcu_tile_route.png](doc/images/bcu_tile_route.png).
+The routed strip (913.8 x 152.0 um, drawn by `flow/lib/gds.py` from run
+r12, whose top DEF the release run rebuilt byte for byte): eight tiles
+between the north and south bands that hold the bus slices and the broadcast
+stages, and the west block with the register port and the sequencer. The
+routed tiles are in [doc/images/bcu_tile_route.png](doc/images/bcu_tile_route.png)
+and [doc/images/bcu_tile_rne_route.png](doc/images/bcu_tile_rne_route.png).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
-[doc/interface.rst](doc/interface.rst); integration notes are in
-[doc/integration.rst](doc/integration.rst) and the review tables in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst); integration notes and the hand-off
+table are in [doc/integration.rst](doc/integration.rst) and the review tables
+in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Both revisions are signed off level by level, and release 1.0 (one `make
-signoff` of all four levels from a clean checkout, at the release bars) has
-not been run.
+Release 1.0 is signed off: one `make release` (`make signoff` at the
+release bars, then `make handoff`) from a clean checkout of commit `4c3ca5a`
+with an empty build folder rebuilt every level to GDS, the round-to-nearest
+ECO and the top's timing stage included, and gave SIGNOFF PASS at all four
+levels with nothing pending (run r15, record `runs/r15_release.rst`, 5 h
+25 min at 8 threads).
 
-| Level | Verdict | Run | Own scripts |
-|---|---|---|---|
-| `bcu_tile` | SIGNOFF PASS, 29 checks, record compared | r12 (`make signoff`, commit `65f9b27`) | pass |
-| `bcu_top` | SIGNOFF PASS, 30 checks, record compared | r12 | pass (four-state, scan shift, flat timing, targets) |
-| `bcu_tile_rne` | SIGNOFF PASS, 29 checks, figures recorded | r14 (commit `44aeea3`) | pass |
-| `bcu_top_rne` | SIGNOFF PASS, 31 checks, record compared | r14 (commit `386ee3b`) | pass (record `runs/r14_revision_signoff.rst`) |
+| Level | Verdict (`signoff run --release`, r15) | Own scripts (r15) |
+|---|---|---|
+| `bcu_tile` | SIGNOFF PASS, 29 checks, record compared | scan shift pass |
+| `bcu_top` | SIGNOFF PASS, 30 checks, record compared | four-state, scan shift, flat timing, targets pass |
+| `bcu_tile_rne` | SIGNOFF PASS, 30 checks, record compared | scan shift pass |
+| `bcu_top_rne` | SIGNOFF PASS, 31 checks, record compared | four-state, scan shift, flat timing, targets pass |
 
-`signoff/pending` is empty. The round-to-nearest revision is specified in the
-plan and interface documents, reviewed (N1 to N7 in the design review),
-modelled, and built from the frozen sources with the patches in `eco/`. Its
-tile is an ECO on the routed base tile (`flow/bcu_tile/eco.tcl`): 125 cells
-added, 28 tie cells removed, none moved or resized (153 of the 200 allowed).
-Its top is the base top's routed database, unchanged, with the revised tile's
-GDS and views. The hand-off folders of both revisions are gathered by `make
-handoff` (table in the integration notes).
+Closed: both revisions at both levels, the round-to-nearest revision's
+specification, review (N1 to N7 in the design review), model, patched RTL and
+bench, the tile ECO (125 cells added, 28 tie cells removed, none moved or
+resized: 153 of the 200 allowed; the top unchanged) and the hand-off folders
+of both revisions (`build/handoff/base`, `build/handoff/rne`; summaries in
+`runs/r15_handoff_summaries.txt`). `signoff/pending` is empty.
+
+Open: nothing that the sign-off or the project's scripts fail. The known
+weaknesses below stand; the SS and FF timing, the Liberty views at those
+corners and the IR drop are estimates, because the SRAM has a typical view
+only.
 
 RTL freeze: the base RTL is frozen at commit `a2160d7`; since then only
 assertions were added, which leave both levels' synthesized netlists
-byte-identical. Coverage is 100% of lines and branches at both levels in both
+byte-identical. The revision's RTL is the frozen RTL with the patch in
+`eco/`. Coverage is 100% of lines and branches at both levels in both
 revisions.
 
-Figures below come from run r12 for the base (flow files of commit `65f9b27`;
-tile of r07, unchanged) and from run r14 for the revision (commit `44aeea3`,
-the top's whole run at commit `386ee3b`). The four levels' hand-off
-summaries are in `runs/r14_handoff_summaries.txt`, and the revised tile's
-layout is in [doc/images/bcu_tile_rne_route.png](doc/images/bcu_tile_rne_route.png).
+Figures below come from the release run r15 at commit `4c3ca5a` (its
+sign-off reports and own scripts). Its rebuilt DEFs equal those of r12
+(base) and r14 (revision) byte for byte; three figures were read from those
+runs' reports of the same layouts and not again: the tile's utilization at
+the floorplan, the top's worst flop-to-flop path and the `ntt_ready` to
+`ntt_data` path.
 
-| Target | Specification | `bcu_tile` / `bcu_top` (r12) | `bcu_tile_rne` / `bcu_top_rne` (r14) |
+| Target | Specification | `bcu_tile` / `bcu_top` (r15) | `bcu_tile_rne` / `bcu_top_rne` (r15) |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns | tile setup +60.7 ps; top met in every mode and corner (worst a lockup latch that borrows; flop to flop +34.0 ps); flat 0 ps (latch), TNS 0, in every mode at SS and FF | tile +51.6 ps; top as the base (latch 0 ps); flat 0 ps (latch), TNS 0 |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | tile +14.0 ps (FF); top +11.3 ps (FF), +37.8 ps (SS); flat +8 ps (func FF), +11 ps (shift FF) | tile +12.7 ps (FF); top +11.5 ps (FF), +37.8 ps (SS); flat +7 ps (func FF), +12 ps (shift FF) |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | tile +13.9 ps (FF); top +11.3 ps (FF), +37.8 ps (SS); flat +8 ps (func FF), +11 ps (shift FF) | tile +12.7 ps (FF); top +11.5 ps (FF), +37.8 ps (SS); flat +7 ps (func FF), +12 ps (shift FF) |
 | register port | 200 MHz, 2.25 ns each way | in the SDC; met at both levels | met (same SDC) |
 | scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; met (`ntt_ready` to `ntt_data` +27.6 ps at SS) | met (same SDC) |
 | outline | about 6:1 | 913.8 x 152.0 um, 6.01:1 | unchanged |
@@ -121,7 +133,7 @@ Known weaknesses:
 ## Tools
 
 Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
-KLayout, Python 3 with pytest, GNU make, and the installed `signoff` command,
+KLayout, Python 3 with pytest, SymbiYosys and z3 (for `make proofs`), GNU make, and the installed `signoff` command,
 which is the project's sign-off: only its `SIGNOFF PASS` at every level signs
 the design off. The ASAP7 platform is read in place from `$FLOW_HOME`.
 
