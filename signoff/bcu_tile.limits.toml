@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 15100
+
+# release 1.1, area recovery: standard-cell area at most 6,700 um2
+# (release 1.0: 6,876.9 um2, of which about 460 um2 are hold buffers)
+[[goal]]
+figure = "cell_area_um2"
+max = 6700

@@ -78,3 +78,9 @@ max = 600000
 [[goal]]
 figure = "die_area_um2"
 max = 139000
+
+# release 1.1, area recovery: standard-cell area at most 2,850 um2
+# (release 1.0: 3,051.7 um2, of which about 520 um2 are hold buffers)
+[[goal]]
+figure = "cell_area_um2"
+max = 2850
