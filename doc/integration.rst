@@ -83,11 +83,12 @@ rne        ``build/handoff/rne``          ``bcu_tile_rne``, ``bcu_top_rne``
 ========== ============================== =================================
 
 ``make handoff-base`` and ``make handoff-rne`` gather them (``make handoff``
-both). They copy what the levels' stages and sign-off runs have written and
-rebuild nothing. A target stops when an input is absent, naming every missing
-file, or when a report cannot be read. It also stops when the database or GDS
-is not the one that the level's sign-off run judged, or when a file that a run
-read (a view, an SDC or the tile's sign-off report) has changed since.
+both). They copy what the levels' stages and sign-off runs have written, write
+each level's SDCs from its final layout (below), and rebuild nothing. A target
+stops when an input is absent, naming every missing file, or when a report
+cannot be read. It also stops when the database or GDS is not the one that the
+level's sign-off run judged, or when a file that a run read (a view, an SDC or
+the tile's sign-off report) has changed since.
 
 The round-to-nearest levels keep the cell names ``bcu_tile`` and ``bcu_top``
 because the revision changes no pin, and the views are named after the cell
@@ -105,7 +106,8 @@ Liberty                 ``CELL_SS.lib``, ``CELL_TT.lib``,            view stage 
 netlist                 ``CELL.v``                                   sign-off run
 SPEF                    ``CELL_SS.spef``, ``CELL_TT.spef``,          sign-off run
                         ``CELL_FF.spef``
-SDC                     ``CELL_func.sdc``, ``CELL_shift.sdc``        ``constraints/``
+SDC                     ``CELL_MODE_CORNER.sdc``, six in all         hand-off target
+SDC check               ``timing/sdc_check.txt``                     hand-off target
 worst setup paths       ``timing/MODE_CORNER_setup.rpt``             sign-off run (SS and FF
                                                                      are estimates)
 worst hold paths        ``timing/MODE_CORNER_hold.rpt``              sign-off run (SS and FF
@@ -151,14 +153,27 @@ byte for byte in DEF. The summaries of its hand-off folders are in
 commit ``4c3ca5a`` and a clean tree.
 
 The summary gives the worst setup slack (WNS), the total negative setup slack
-(TNS) and the worst hold slack of every mode and corner, the worst IR drop of
-each net, and the verdict line of the sign-off run with its folder. WNS and
-hold are read from the path reports. TNS adds up the negative slack of every
-endpoint that the run's timer listed, since the path reports hold only the
-five worst paths of each group. ``manifest.tsv`` lists every file with its
-size, SHA-256 and source, the commit of the checkout that gathered it and
-whether that working tree was clean. A hand-off for release must be gathered
-from a clean checkout.
+(TNS) and the worst hold slack of every mode and corner, the startpoint and
+endpoint of each worst path, the worst IR drop of each net, and the verdict
+line of the sign-off run with its folder. WNS and hold are read from the path
+reports. TNS adds up the negative slack of every endpoint that the run's timer
+listed, since the path reports hold only the five worst paths of each group.
+``manifest.tsv`` lists every file with its size, SHA-256 and source, the
+commit of the checkout that gathered it and whether that working tree was
+clean. A hand-off for release must be gathered from a clean checkout.
+
+A path into a latch is timed to the latch's opening edge. When the data
+arrives later, the latch borrows the difference from the path that it
+launches, and the slack of the path into the latch reads 0. The top's
+functional WNS at every corner is of this kind. Its worst paths run from a
+tile's ``scan_out`` pin to the scan lockup latch (``DLLx2``, open while
+``clk`` is low) that feeds the next tile. In r15 the data reaches
+``scan_lockup_5_6`` 7.7 ps before the latch opens at TT, so nothing is
+borrowed, and ``scan_lockup_1_6`` borrows 124 ps of the 479 ps that it can
+lend at SS. The paths that these latches launch into the next tile keep at
+least 362 ps at TT and 213 ps at SS. The top's worst functional setup path
+that ends at no latch is the one to ``sp_ready``, with 134.4 ps at TT and
+8.4 ps at SS.
 
 ``fakeram7_256x32`` has a typical Liberty view only, and the SDCs derate its
 arcs by 10% each way. Every timing figure at SS and FF, and the Liberty views
@@ -166,7 +181,51 @@ at those corners, rest on that derated view and are estimates. The IR drop
 takes the SRAMs' power from the same view and is an estimate too.
 
 The sign-off run extracts each level once with the kit's single set of rules,
-and the three SPEF files of a level are identical. The SDCs read the mean
-clock arrival at the port registers through ``at_mean_arrival``, which they
-source from the installed sign-off command. A timer that reads them needs
-that file.
+and the three SPEF files of a level are identical.
+
+Hand-off SDCs
+~~~~~~~~~~~~~
+
+The SDCs in ``constraints/`` count every port delay from the mean clock
+arrival at the level's registers. They take it from ``at_mean_arrival``,
+which is defined in a file of the installed sign-off command. After the clock
+tree is built, that call names the register whose clock arrival is nearest the
+mean at the session's corner as a reference pin. The timer then adds that
+register's clock arrival to each input delay and subtracts it from each output
+delay, the late arrival for ``-max`` and the early one for ``-min``. The
+register and its arrival differ from corner to corner, so no single file with
+plain numbers can be exact.
+
+The hand-off target therefore writes one SDC for each mode and corner,
+``CELL_MODE_CORNER.sdc``. ``scripts/handoff_sdc.tcl`` opens the final layout
+in openroad with the sign-off run's SPEF and Liberty of that corner, reads the
+SDC from ``constraints/`` as the sign-off run does, and measures the reference
+register's arrivals. It then copies the SDC line by line. The helper's
+``source`` line becomes ``set_propagated_clock [all_clocks]`` and
+``set_operating_conditions -analysis_type on_chip_variation``, which the
+sign-off run sets outside its SDCs. Each port delay that counts from a clock
+arrival becomes a plain delay on the clock, with the arrival folded in, and a
+comment names the register and gives both arrivals. Every other line,
+exceptions and their reasons included, is copied unchanged. The script stops
+on any other use of the helper.
+
+The target then times the final layout once more with each hand-off SDC and
+compares every figure with the session that read the sign-off SDC: the worst
+setup and hold slack, the slack of every port and the worst slack of every
+endpoint. They must agree to within 0.01 ps, and the sign-off SDC's worst
+slacks must equal those of the run's ``report.json``. ``timing/sdc_check.txt``
+holds the table. Before it accepts the comparison, the target raises one
+single-port ``-max`` delay by 1 ps in a copy of the tile's functional SDC at
+TT and requires the comparison to fail at that port. A hand-off SDC holds no
+``source``, ``at_mean_arrival`` or reference pin, and the target stops if one
+does. Each revision's target runs 25 openroad sessions, ``THREADS`` at a time,
+in about 5 minutes with three.
+
+Recovery, removal and clock-gating checks must be enabled in the integrator's
+timer, as they are in the sign-off run. The kit's ICG cells carry a ``when``
+condition on the ``CLK`` to ``GCLK`` fall arc. With ``scan_en`` held at 1,
+OpenSTA then disables the unconditional rise arc, and the registers behind the
+tile's clock gate get no rising clock in shift mode. The sign-off run times
+with its own copy of the kit's sequential libraries without that condition
+(``liberty/`` in the run folder), and the hand-off target reads the same
+copies. A timer that reads the kit's libraries as they are must do the same.

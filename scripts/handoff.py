@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import csv
 import hashlib
 import json
@@ -9,6 +10,7 @@ import re
 import shutil
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 REPO = Path(os.path.abspath(__file__)).parent.parent
@@ -20,6 +22,14 @@ SRAM = "fakeram7_256x32"
 
 # report_checks prints slack to 4 decimals, report.json and sta.tsv to 6
 REPORT_TOLERANCE_NS = 0.00006
+
+# A hand-off SDC must give every slack of its sign-off SDC. Folding the clock arrival
+# into a delay differs from the timer's own sum by float rounding only, which reaches
+# 0.001 ps on the 10 ns shift period.
+SDC_SCRIPT = REPO / "scripts" / "handoff_sdc.tcl"
+SDC_TOLERANCE_PS = 0.01
+SDC_SESSION_SECONDS = 1800
+SELF_CHECK_PS = 1.0
 
 
 class HandoffError(Exception):
@@ -45,10 +55,15 @@ def parse_level(words):
         level[key] = value
     needed = ["cell", "views", "signoff"] + [f"sdc.{mode}" for mode in MODES]
     absent = [key for key in needed if key not in level]
-    unknown = [key for key in level if key not in needed + ["name"]]
+    unknown = [key for key in level if key not in needed + ["name", "blocks"]]
     if absent or unknown:
         raise HandoffError(f"--level {words[0]}: missing {absent or 'nothing'}, unknown {unknown or 'nothing'}")
     return level
+
+
+def block_libs(level, corner):
+    """Liberty views of the blocks placed in the level, CORNER standing for the corner"""
+    return [Path(pattern.replace("CORNER", corner)) for pattern in level.get("blocks", "").split(",") if pattern]
 
 
 def level_files(level):
@@ -65,7 +80,6 @@ def level_files(level):
         files[f"{cell}_{corner}.lib"] = views / f"{cell}_{corner}.lib"
         files[f"{cell}_{corner}.spef"] = run / "parasitics" / f"{corner}.spef"
     for mode in MODES:
-        files[f"{cell}_{mode}.sdc"] = Path(level[f"sdc.{mode}"])
         for corner in CORNERS:
             for check in CHECKS:
                 files[f"timing/{mode}_{corner}_{check}.rpt"] = run / "timing" / mode / corner / f"{check}.rpt"
@@ -80,8 +94,11 @@ def read_only_files(level):
     run = Path(level["signoff"])
     files = [run / "report.json"]
     for mode in MODES:
+        files.append(Path(level[f"sdc.{mode}"]))
         for corner in CORNERS:
             files.append(run / "timing" / mode / corner / "sta.tsv")
+    for corner in CORNERS:
+        files += block_libs(level, corner)
     return files
 
 
@@ -90,8 +107,8 @@ def read_only_files(level):
 SLACK_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*$")
 
 
-def worst_path_slack(path, check):
-    """worst slack of a report_checks report, None when it holds no path"""
+def worst_path(path, check):
+    """slack, startpoint, endpoint and time borrowed of a report_checks report's worst path, None when it holds no path"""
     text = path.read_text(errors="replace")
     if not text.strip():
         raise HandoffError(f"{path}: empty report")
@@ -103,14 +120,16 @@ def worst_path_slack(path, check):
         raise HandoffError(f"{path}: no Startpoint and no 'No paths found.', not a report_checks report")
     if lead:
         raise HandoffError(f"{path}: unexpected text before the first path: {lead.splitlines()[0][:60]}")
-    slacks = []
+    worst = None
     for number, block in enumerate(blocks, 1):
         where = f"{path}: path {number}"
         kind = re.search(r"^Path Type: (\S+)", block, re.M)
         if not kind or kind.group(1) != CHECKS[check]:
             raise HandoffError(f"{where}: Path Type is {kind.group(1) if kind else 'missing'}, {CHECKS[check]} expected")
-        if not re.search(r"^Endpoint: ", block, re.M):
-            raise HandoffError(f"{where}: no Endpoint line")
+        start = re.search(r"^Startpoint: (\S+)", block, re.M)
+        end = re.search(r"^Endpoint: (\S+)(?:\s*\n?\s*\(([^)]*)\))?", block, re.M)
+        if not start or not end:
+            raise HandoffError(f"{where}: no Startpoint or Endpoint line")
         found = [SLACK_LINE.match(line) for line in block.splitlines()]
         found = [match for match in found if match]
         if len(found) != 1:
@@ -118,8 +137,12 @@ def worst_path_slack(path, check):
         slack = float(found[0].group(1))
         if (found[0].group(2) == "MET") != (slack >= 0):
             raise HandoffError(f"{where}: slack {slack} marked {found[0].group(2)}")
-        slacks.append(slack)
-    return min(slacks)
+        latch = "latch" in (end.group(2) or "")
+        taken = re.search(r"^actual time borrow\s+(-?\d+\.\d+)\s*$", block, re.M)
+        if worst is None or slack < worst["slack"]:
+            worst = {"slack": slack, "startpoint": start.group(1), "endpoint": end.group(1), "latch": latch,
+                     "borrow": float(taken.group(1)) if taken else None}
+    return worst
 
 
 def endpoint_slacks(path):
@@ -221,7 +244,8 @@ def read_run(level):
             table = endpoint_slacks(folder / "sta.tsv")
             row = {}
             for check, side in CHECKS.items():
-                worst = worst_path_slack(folder / f"{check}.rpt", check)
+                named = worst_path(folder / f"{check}.rpt", check)
+                worst = None if named is None else named["slack"]
                 figure = figures.get(f"{check}_slack_{mode}_{corner}_ns")
                 if worst is None:
                     if figure is not None:
@@ -233,13 +257,14 @@ def read_run(level):
                         if abs(value - worst) > REPORT_TOLERANCE_NS:
                             raise HandoffError(f"{folder / f'{check}.rpt'}: worst slack {worst} ns, {name} gives {value} ns")
                 row[check] = worst
+                row[f"{check}_path"] = named
             row["tns"] = table["max"][1]
             timing[mode, corner] = row
 
     supply, drops = ir_figures(run)
     if "ir_drop_mv" in figures and abs(max(drops.values()) * 1e3 - figures["ir_drop_mv"]) > 0.001:
         raise HandoffError(f"{run / 'ir'}: worst drop {max(drops.values()) * 1e3:.3f} mV, report.json gives {figures['ir_drop_mv']}")
-    return {"inputs": inputs, "verdict": verdict, "timing": timing, "supply": supply, "drops": drops}
+    return {"inputs": inputs, "figures": figures, "verdict": verdict, "timing": timing, "supply": supply, "drops": drops}
 
 
 def picoseconds(value):
@@ -254,16 +279,193 @@ def summary(level, run):
         basis = "" if corner == "TT" else "estimate"
         lines.append(f"{mode:<6} {corner:<6} {picoseconds(row['setup']):>9} {row['tns'] * 1e3:>9.1f} "
                      f"{picoseconds(row['hold']):>10}  {basis}".rstrip())
+    paths = []
+    for (mode, corner), row in run["timing"].items():
+        for check in CHECKS:
+            named = row[f"{check}_path"]
+            if named is None:
+                paths.append((mode, corner, check, "--", "no path", ""))
+                continue
+            endpoint = named["endpoint"]
+            if named["latch"] and named["borrow"] is not None:
+                endpoint += f" (latch, {named['borrow'] * 1e3:.1f} ps borrowed)"
+            elif named["latch"]:
+                endpoint += " (latch)"
+            paths.append((mode, corner, check, picoseconds(named["slack"]), named["startpoint"], endpoint))
+    width = max(len("Startpoint"), *(len(path[4]) for path in paths))
+    lines += ["", f"{'Mode':<6} {'Corner':<6} {'Check':<6} {'Slack (ps)':>10}  {'Startpoint':<{width}}  Endpoint"]
+    for mode, corner, check, slack, startpoint, endpoint in paths:
+        lines.append(f"{mode:<6} {corner:<6} {check:<6} {slack:>10}  {startpoint:<{width}}  {endpoint}".rstrip())
+
     lines += ["", f"{'Net':<6} {'Worst drop (mV)':>15} {'Drop (%)':>9}  Basis"]
     for net, drop in run["drops"].items():
         lines.append(f"{net:<6} {drop * 1e3:>15.3f} {drop / run['supply'] * 100:>9.3f}  estimate")
-    lines += ["",
-              "WNS and hold are the worst slacks of setup.rpt and hold.rpt. TNS adds up the negative setup slack",
-              f"of every endpoint in the run's sta.tsv. {SRAM} has a typical Liberty view only, which the SDC",
-              "derates by 10% each way. Timing at SS and FF and the IR drop, which takes the SRAM power from that",
-              "view, are estimates.",
-              ""]
+    notes = ("WNS and hold are the worst slacks of setup.rpt and hold.rpt, and the second table names their paths. "
+             "A path into a latch is timed to the latch's opening edge. Where the data arrives later, the latch borrows "
+             "the difference from the path that it launches, and the slack reads 0. TNS adds up the negative setup slack "
+             f"of every endpoint in the run's sta.tsv. {SRAM} has a typical Liberty view only, which the SDC derates by "
+             "10% each way. Timing at SS and FF and the IR drop, which takes the SRAM power from that view, are "
+             f"estimates. The hand-off SDCs ({level['cell']}_MODE_CORNER.sdc) give the sign-off SDCs' slack at every "
+             "port and endpoint (timing/sdc_check.txt).")
+    lines += ["", *textwrap.wrap(notes, 100), ""]
     return "\n".join(lines)
+
+
+# hand-off SDCs
+
+def sdc_session(environment, log):
+    """one openroad session of scripts/handoff_sdc.tcl; its table must close with 'end'"""
+    log.parent.mkdir(parents=True, exist_ok=True)
+    command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(SDC_SCRIPT)]
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, cwd=REPO, env=dict(os.environ, **environment), stdin=subprocess.DEVNULL,
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=SDC_SESSION_SECONDS)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise HandoffError(f"{relative(log)}: openroad did not finish ({error})")
+    table = Path(environment["TABLE"])
+    text = table.read_text() if table.is_file() else ""
+    if result.returncode != 0 or not text.endswith("end\n"):
+        tail = log.read_text(errors="replace").strip().splitlines()[-1:] or ["empty log"]
+        raise HandoffError(f"{relative(log)}: openroad exited {result.returncode}: {tail[0][:120]}")
+    return read_slacks(table)
+
+
+def read_slacks(path):
+    """{(kind, side, name): ps} of a table that scripts/handoff_sdc.tcl wrote"""
+    figures = {}
+    for line in path.read_text().splitlines()[:-1]:
+        row = line.split("\t")
+        try:
+            if row[0] == "worst":
+                key, value = ("worst", row[1], ""), float(row[2])
+            elif row[0] in ("port", "endpoint"):
+                key, value = (row[0], row[1], row[2]), float(row[3])
+            else:
+                raise ValueError(row[0])
+        except (IndexError, ValueError):
+            raise HandoffError(f"{path}: cannot read row {line[:80]}")
+        figures[key] = min(value, figures.get(key, math.inf))
+    return figures
+
+
+def differences(reference, candidate):
+    """figures of one table that the other lacks or gives otherwise, largest difference first"""
+    found = []
+    for key in sorted(set(reference) | set(candidate)):
+        if key not in reference or key not in candidate:
+            found.append((math.inf, key, reference.get(key), candidate.get(key)))
+        elif abs(candidate[key] - reference[key]) > SDC_TOLERANCE_PS:
+            found.append((abs(candidate[key] - reference[key]), key, reference[key], candidate[key]))
+    return sorted(found, key=lambda item: -item[0])
+
+
+def describe(difference):
+    _, (kind, side, name), reference, candidate = difference
+    check = "setup" if side == "max" else "hold"
+    where = f"{kind} {name} {check}" if name else f"worst {check}"
+    if reference is None or candidate is None:
+        return f"{where} {'only in the hand-off SDC' if reference is None else 'missing'}"
+    return f"{where} {candidate:+.3f} ps against {reference:+.3f} ps"
+
+
+def altered_copy(source, target):
+    """a copy of a hand-off SDC with the first single-port -max delay raised; the port's name"""
+    lines = source.read_text().splitlines()
+    for number, line in enumerate(lines):
+        match = re.match(r"^(set_(?:input|output)_delay -clock \S+ -max )(-?\d+\.\d+)( \[get_ports (\w+)\])$", line)
+        if match:
+            lines[number] = f"{match.group(1)}{float(match.group(2)) + SELF_CHECK_PS:.4f}{match.group(3)}"
+            target.write_text("\n".join(lines) + "\n")
+            return match.group(4), line.split()[0]
+    raise HandoffError(f"{source}: no single-port -max delay to alter for the self-check")
+
+
+def hand_off_sdcs(levels, runs, staging, work, jobs):
+    """writes each level's SDC per mode and corner and its timing/sdc_check.txt; returns {(level, mode, corner): SDC}"""
+    sessions = {}
+    for level in levels:
+        for mode in MODES:
+            source = Path(level[f"sdc.{mode}"])
+            for corner in CORNERS:
+                copies = sorted((Path(level["signoff"]) / "liberty").rglob(f"*_{corner}_*.lib"))
+                common = {"CORNER": corner, "ODB": str(Path(level["views"]).resolve() / "6_final.odb"),
+                          "RUN_LIBERTY": " ".join(str(copy.resolve()) for copy in copies),
+                          "SPEF": str(Path(level["signoff"]).resolve() / "parasitics" / f"{corner}.spef"),
+                          "BLOCK_LIBS": " ".join(str(lib.resolve()) for lib in block_libs(level, corner))}
+                folder = work / level["name"]
+                sdc = staging / level["name"] / f"{level['cell']}_{mode}_{corner}.sdc"
+                sessions[level["name"], mode, corner] = {
+                    "signoff": (dict(common, ROLE="signoff", SDC=str(source.resolve()), SOURCE_NAME=relative(source),
+                                     OUT=str(sdc.resolve()), TABLE=str((folder / f"{mode}_{corner}_signoff.tsv").resolve())),
+                                folder / f"{mode}_{corner}_signoff.log"),
+                    "handoff": (dict(common, ROLE="handoff", SDC=str(sdc.resolve()),
+                                     TABLE=str((folder / f"{mode}_{corner}_handoff.tsv").resolve())),
+                                folder / f"{mode}_{corner}_handoff.log"),
+                    "sdc": sdc}
+
+    # the first level's functional SDC at TT, with one port's delay changed, must fail the comparison
+    probe_key = (levels[0]["name"], "func", "TT")
+    probe = work / levels[0]["name"] / "self_check.sdc"
+    environment, log = sessions[probe_key]["handoff"]
+    probe_session = (dict(environment, SDC=str(probe.resolve()), TABLE=str(probe.with_suffix(".tsv").resolve())),
+                     probe.with_suffix(".log"))
+
+    print(f"hand-off SDCs: {2 * len(sessions) + 1} openroad sessions, {jobs} at a time, logs in {relative(work)}", file=sys.stderr)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        reference = dict(zip(sessions, pool.map(lambda session: sdc_session(*session["signoff"]), sessions.values())))
+        for key, session in sessions.items():
+            text = session["sdc"].read_text()
+            leftover = re.search(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|-reference_pin|/opt/signoff", text, re.M)
+            if leftover:
+                raise HandoffError(f"{relative(session['sdc'])}: still holds '{leftover.group(0).strip()}'")
+        altered, command = altered_copy(sessions[probe_key]["sdc"], probe)
+        tables = list(pool.map(lambda session: sdc_session(*session),
+                               [session["handoff"] for session in sessions.values()] + [probe_session]))
+    handed = dict(zip(sessions, tables))
+
+    probe_found = differences(reference[probe_key], tables[-1])
+    named = [item for item in probe_found if item[1][2] == altered]
+    if not named:
+        raise HandoffError(f"{relative(probe)}: {command} of {altered} raised by {SELF_CHECK_PS} ps, "
+                           "yet the comparison finds no difference at that port")
+    self_check = (f"Self-check: a copy of {sessions[probe_key]['sdc'].name} with the -max {command} of {altered} "
+                  f"raised by {SELF_CHECK_PS:.0f} ps fails the comparison at {len(probe_found)} figures, "
+                  f"first {describe(probe_found[0])}.")
+
+    failures = []
+    for level in levels:
+        run = runs[level["name"]]
+        lines = [f"{level['name']}: hand-off SDCs against the sign-off SDCs on the final layout with the sign-off run's SPEF,",
+                 "timed by scripts/handoff_sdc.tcl in one openroad session per mode, corner and SDC. Slack in ps.", "",
+                 f"{'Mode':<6} {'Corner':<6} {'Check':<6} {'Sign-off run':>12} {'Sign-off SDC':>12} {'Hand-off SDC':>12} "
+                 f"{'Figures':>8} {'Largest difference':>18}"]
+        for mode in MODES:
+            for corner in CORNERS:
+                key = (level["name"], mode, corner)
+                found = differences(reference[key], handed[key])
+                failures += [f"{level['name']} {mode} {corner}: {describe(item)}" for item in found[:3]]
+                for check, side in CHECKS.items():
+                    figure = run["figures"].get(f"{check}_slack_{mode}_{corner}_ns")
+                    own = reference[key].get(("worst", side, ""))
+                    if figure is not None and (own is None or abs(own - figure * 1e3) > REPORT_TOLERANCE_NS * 1e3):
+                        failures.append(f"{level['name']} {mode} {corner}: worst {check} here {own} ps, the sign-off run's {figure} ns")
+                    compared = [k for k in reference[key] if k[1] == side and k in handed[key]]
+                    largest = max((abs(handed[key][k] - reference[key][k]) for k in compared), default=0.0)
+                    lines.append(f"{mode:<6} {corner:<6} {check:<6} {'--' if figure is None else f'{figure * 1e3:+.3f}':>12} "
+                                 f"{reference[key].get(('worst', side, ''), math.nan):>+12.3f} "
+                                 f"{handed[key].get(('worst', side, ''), math.nan):>+12.3f} {len(compared):>8} {largest:>18.4f}")
+        lines += ["",
+                  "Figures counts the worst slack, each port's and each endpoint's, which must agree to within "
+                  f"{SDC_TOLERANCE_PS} ps.",
+                  "Sign-off run is the run's report.json, which the sign-off SDC timed here must match."]
+        if level is levels[0]:
+            lines += ["", self_check]
+        (staging / level["name"] / "timing").mkdir(parents=True, exist_ok=True)
+        (staging / level["name"] / "timing" / "sdc_check.txt").write_text("\n".join(lines) + "\n")
+    if failures:
+        raise HandoffError("the hand-off SDCs differ from the sign-off SDCs:\n  " + "\n  ".join(failures[:20]))
+    return {key: session["sdc"] for key, session in sessions.items()}
 
 
 # gathering
@@ -300,7 +502,9 @@ def main():
     parser = argparse.ArgumentParser(description="gathers one revision's hand-off views from its built levels and sign-off runs")
     parser.add_argument("--out", required=True, help="hand-off folder of the revision, replaced when every input is present and read")
     parser.add_argument("--level", nargs="+", action="append", required=True, metavar="WORD",
-                        help="NAME cell=CELL views=FOLDER signoff=RUN_FOLDER sdc.func=FILE sdc.shift=FILE")
+                        help="NAME cell=CELL views=FOLDER signoff=RUN_FOLDER sdc.func=FILE sdc.shift=FILE "
+                             "[blocks=LIB,...], CORNER in a block's Liberty path standing for the corner")
+    parser.add_argument("--jobs", type=int, default=1, help="openroad sessions at a time for the SDCs, one thread each")
     arguments = parser.parse_args()
 
     try:
@@ -329,7 +533,9 @@ def main():
 
         out = Path(arguments.out)
         staging = out.with_name(out.name + ".partial")
+        work = out.with_name(out.name + ".work")
         shutil.rmtree(staging, ignore_errors=True)
+        shutil.rmtree(work, ignore_errors=True)
         rows = []
         hashes = {}
         for level in levels:
@@ -344,21 +550,30 @@ def main():
 
             # a database, GDS or SDC that the run did not judge would not match its reports
             signed = set(run["inputs"].values())
-            for name in (f"{level['cell']}.odb", f"{level['cell']}.gds", *(f"{level['cell']}_{mode}.sdc" for mode in MODES)):
-                source = relative(level_files(level)[name])
-                if hashes[source] not in signed:
-                    raise HandoffError(f"{source} is not the {name.partition('.')[2]} that {relative(level['signoff'])} signed off")
-
-            target = staging / level["name"] / "summary.txt"
-            target.write_text(summary(level, run))
-            rows.append((f"{level['name']}/summary.txt", target.stat().st_size, file_hash(target),
-                         f"scripts/handoff.py from {relative(level['signoff'])}"))
+            files = level_files(level)
+            for kind, source in (("database", files[f"{level['cell']}.odb"]), ("GDS", files[f"{level['cell']}.gds"]),
+                                 *(("SDC", Path(level[f"sdc.{mode}"])) for mode in MODES)):
+                if hashes[relative(source)] not in signed:
+                    raise HandoffError(f"{relative(source)} is not the {kind} that {relative(level['signoff'])} signed off")
 
         # any file that a run read must be the one handed off
         for level in levels:
             for path, digest in runs[level["name"]]["inputs"].items():
                 if path in hashes and hashes[path] != digest:
                     raise HandoffError(f"{path} has changed since {relative(level['signoff'])} read it")
+
+        written = hand_off_sdcs(levels, runs, staging, work, arguments.jobs)
+        for (name, mode, corner), target in written.items():
+            level = next(level for level in levels if level["name"] == name)
+            rows.append((f"{name}/{target.name}", target.stat().st_size, file_hash(target),
+                         f"scripts/handoff_sdc.tcl from {relative(level[f'sdc.{mode}'])} at {corner}"))
+        for level in levels:
+            for name, source in (("timing/sdc_check.txt", "scripts/handoff.py from the SDC sessions"),
+                                 ("summary.txt", f"scripts/handoff.py from {relative(level['signoff'])}")):
+                target = staging / level["name"] / name
+                if name == "summary.txt":
+                    target.write_text(summary(level, runs[level["name"]]))
+                rows.append((f"{level['name']}/{name}", target.stat().st_size, file_hash(target), source))
 
         with open(staging / "manifest.tsv", "w") as manifest:
             manifest.write("file\tbytes\tsha256\tsource\tcommit\ttree\n")
@@ -367,14 +582,18 @@ def main():
 
         shutil.rmtree(out, ignore_errors=True)
         staging.rename(out)
+        shutil.rmtree(work)
     except HandoffError as error:
         print(f"HANDOFF FAIL {arguments.out}: {error}", file=sys.stderr)
         if "staging" in locals():
             shutil.rmtree(staging, ignore_errors=True)
+        if "work" in locals() and work.exists():
+            print(f"the SDC sessions' logs and tables are kept in {relative(work)}", file=sys.stderr)
         return 1
 
     for level in levels:
         print((out / level["name"] / "summary.txt").read_text())
+        print((out / level["name"] / "timing" / "sdc_check.txt").read_text())
     print(f"HANDOFF {out}: {len(rows)} files, commit {commit[:12]}, tree {tree}")
     return 0
 
