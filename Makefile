@@ -103,16 +103,20 @@ GDS := $(PYTHON_EXE) $(LIB)/gds.py --tech $(PLATFORM)/KLayout/asap7.lyt
 TILE_VIEW := DESIGN=bcu_tile THREADS=$(THREADS)
 TOP_VIEW = OUT_DIR=$(CURDIR)/$(TOP_FINAL) DESIGN=bcu_top THREADS=$(THREADS)
 
-.PHONY: cts-tile route-tile final-tile views-tile cts-top route-top eco-top final-top views-top views signoff
+.PHONY: cts-tile route-tile hold-tile final-tile views-tile cts-top route-top eco-top final-top views-top views signoff
 
 cts-tile: place-tile
-	$(call stage,build/bcu_tile/4_cts.odb,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/clock.tcl,build/bcu_tile/logs/4_cts.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
+	$(call stage,build/bcu_tile/4_cts.odb,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl $(LIB)/scan.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/clock.tcl,build/bcu_tile/logs/4_cts.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
 
 route-tile: cts-tile
 	$(call stage,build/bcu_tile/5_route.odb,build/bcu_tile/4_cts.odb $(BACKEND_SCRIPTS) $(LIB)/route.tcl flow/bcu_tile/setup.tcl,build/bcu_tile/logs/5_route.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/route.tcl)
 
-final-tile: route-tile
-	$(call stage,build/bcu_tile/6_final.odb,build/bcu_tile/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_tile/logs/6_final.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/final.tcl)
+# hold that the route stage left short of the tile's margin, repaired on extracted wires
+hold-tile: route-tile
+	$(call stage,build/bcu_tile/5_3_hold.odb,build/bcu_tile/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/incremental.tcl $(LIB)/extract.tcl $(LIB)/hold_eco.tcl flow/bcu_tile/setup.tcl,build/bcu_tile/logs/5_3_hold.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/hold_eco.tcl)
+
+final-tile: hold-tile
+	$(call stage,build/bcu_tile/6_final.odb,build/bcu_tile/5_3_hold.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_tile/logs/6_final.log,DESIGN=bcu_tile ROUTED=5_3_hold THREADS=$(THREADS) $(OPENROAD) $(LIB)/final.tcl)
 	$(call stage,build/bcu_tile/6_final.gds,build/bcu_tile/6_final.odb $(LIB)/gds.py,build/bcu_tile/logs/6_final_gds.log,$(GDS) bcu_tile build/bcu_tile/6_final.def build/bcu_tile/6_final.gds --lef $(KIT_LEFS) --gds $(KIT_GDS) --picture build/bcu_tile/reports/6_final.png)
 
 # the routed tile's views replace the placed abstract that the top's first placement used
@@ -132,7 +136,7 @@ TOP_FINAL := build/bcu_top/eco
 TOP_FINAL_ENV := OUT_DIR=$(CURDIR)/$(TOP_FINAL) DESIGN=bcu_top THREADS=$(THREADS)
 
 eco-top: route-top
-	$(call stage,$(TOP_FINAL)/5_route.odb,build/bcu_top/5_route.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib $(BACKEND_SCRIPTS) $(LIB)/timing_eco.tcl $(LIB)/taps.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_3_eco.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/timing_eco.tcl)
+	$(call stage,$(TOP_FINAL)/5_route.odb,build/bcu_top/5_route.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib $(BACKEND_SCRIPTS) $(LIB)/incremental.tcl $(LIB)/timing_eco.tcl $(LIB)/taps.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_3_eco.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/timing_eco.tcl)
 
 final-top: eco-top final-tile
 	$(call stage,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_top/logs/6_final.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/final.tcl)

@@ -99,7 +99,7 @@ proc hold_path_kind {inst} {
       set load [$iterm getInst]
       set master [[$load getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[regexp {^(BUF|INV)x} $master]} {
+      if {[regexp {^(BUF|INV)x|^HB\dxp} $master]} {
         lappend pending [[$load findITerm Y] getNet]
       } elseif {$pin eq "SI" || [string match scan_in* $pin] || [string match scan_lockup_* [$load getName]]} {
         incr scan

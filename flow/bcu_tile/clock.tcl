@@ -34,3 +34,7 @@ foreach inst $srams {
   lappend sinks [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $target]
 }
 hang_on_tree $sram_clock $sinks BUFx8_ASAP7_75t_L
+
+# scan chains again, by clock leaf
+source $repo/flow/lib/scan.tcl
+order_chains_by_leaf

@@ -33,8 +33,11 @@ set sram_patterns {
   bank1 *u_bank_1/u_ram
 }
 
-# Hold margin at the route stage's repair on placement parasitics. At 40 ps it added
-# 10,000 buffers to the tile's scan paths (58.6% utilization), and at 20 ps the routed
-# clock left st_stall to its flop 4.2 ps short at FF.
-set route_hold_margin 30
+# Hold margins. On the routed release-1.0 tile (r16) the extracted hold slack of the
+# endpoints below 50 ps came out within 6.4 ps under the route stage's placement estimate
+# for 99% of them, so the route stage repairs to the post-route margin plus that. The
+# post-route repair on extracted wires keeps 8 ps, since flat timing reads hold inside a
+# tile 4 to 6 ps worse than the tile alone.
+set route_hold_margin 14
 set route_hold_buffer_percent 30
+set eco_hold_margin 8

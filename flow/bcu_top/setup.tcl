@@ -37,12 +37,12 @@ set lockup_latch DLLx2_ASAP7_75t_L
 # the west end of the strip, drawn apart since the whole strip is too long to read
 set picture_detail {0 0 240 152}
 
-# Hold margin at the route stage's repair on placement parasitics. The routed clock took
-# about 30 ps of it in r06. The shift paths between band flops need about 5,600 buffers
-# for it, more than 30% of the top's cells. With the tiles' hold arcs derated (r12), 40 ps
-# left the 4.9 um bands 59 edges over capacity after 100 global-route iterations, so the
-# timing stage repairs the last 10 ps on extracted wires.
-set route_hold_margin 30
+# No hold margin at the route stage. The placement estimate of the clock arrival at the
+# top's leaves was 30 ps early to 43 ps late at FF against the routed, balanced tree
+# (r16), so a margin there buffers the wrong paths; the route stage repairs only what the
+# estimate shows short (the ports' hold), and the timing stage repairs the rest on
+# extracted wires.
+set route_hold_margin 0
 set route_hold_buffer_percent 60
 
 # No repair at global route. Buffers added there found the bands full and were routed

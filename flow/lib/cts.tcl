@@ -19,10 +19,10 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 
-# setup, then hold at both corners, with a margin for the level above
+# setup at both corners; hold waits for the route stage, which repairs it once at the
+# level's margin
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] open.tcl]
 source $repo/flow/lib/report.tcl
 source $repo/flow/lib/timing.tcl
 set ::clock_tree_built 1
-open_stage $build/5_route.odb
+# the route stage's database, or that of a repair after it
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_route"}]
+open_stage $build/$routed.odb
 set_propagated_clock [all_clocks]
 
 # database, DEF and netlist go out before extraction, which drops the router's patches

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 # nets, which took the top half an hour for its first 40 of 3,050 endpoints.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
+repair_hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
 detailed_placement
 
 # global route, which stops on any overflow

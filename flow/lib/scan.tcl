@@ -141,3 +141,109 @@ proc stitch_chain {flops input output} {
   rewire_output $output $net
   puts "scan: $input -> [llength $flops] flops -> $output"
 }
+
+# the flop whose SI a chain net reaches, through buffers, or the scan_out port it ends at
+proc chain_next {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [$iterm getInst]
+      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: a chain forks or ends at [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+proc chain_flops {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set next [chain_next $net]
+    if {[string match scan_out* $next]} break
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$next ne "scan_out\[$chain\]"} {
+    error "scan: chain $chain leaves at $next"
+  }
+  return $flops
+}
+
+# buffers and inverters that drove only the named nets, left without loads by a rewiring
+proc remove_idle_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $names]} {
+    set net [$block findNet [lindex $names end]]
+    set names [lrange $names 0 end-1]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)x} [[[$driver getInst] getMaster] getName]]} continue
+    set input [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend names [$input getName]
+    }
+  }
+  return $removed
+}
+
+# Each chain keeps its flops and ports but visits the flops of one clock leaf together,
+# in the order of their mean place in the chain, since a hop between leaves carries their
+# skew into its hold.
+proc order_chains_by_leaf {} {
+  set block [ord::get_db_block]
+  set hops_before 0
+  set hops_after 0
+  set scan_nets {}
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set flops [chain_flops $chain]
+    set groups [dict create]
+    set places [dict create]
+    set previous ""
+    set index 0
+    foreach inst $flops {
+      lappend scan_nets [[[$inst findITerm SI] getNet] getName]
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr hops_before
+      }
+      set previous $leaf
+      dict lappend groups $leaf $inst
+      dict lappend places $leaf [incr index]
+    }
+    set keyed {}
+    dict for {leaf indices} $places {
+      lappend keyed [list [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}] $leaf]
+    }
+    set ordered {}
+    foreach entry [lsort -real -index 0 $keyed] {
+      lappend ordered {*}[dict get $groups [lindex $entry 1]]
+    }
+    incr hops_after [expr {[dict size $groups] - 1}]
+    stitch_chain $ordered "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  puts "scan: $hops_before hops between clock leaves before, $hops_after after,\
+    [remove_idle_buffers [lsort -unique $scan_nets]] idle buffers removed"
+}

@@ -70,3 +70,13 @@ proc cell_line {} {
   return [format "cells %d slvt %d (%.1f%%) cell area %.1f um2 utilization %.1f%%" $cells $slvt \
     [expr {100.0 * $slvt / $cells}] $area [expr {100 * $area / ($core_area - $macro_area)}]]
 }
+
+# Hold repair with the kit's smallest hold buffer, which the stock don't-use pattern bars.
+# On the tile's placement HB1xp67 closed the same endpoints as BUFx2 with 902 cells of
+# 52.6 um2 against 943 of 68.7 um2; with every HB size free, repair took HB4xp67 (81.5 um2).
+proc repair_hold {args} {
+  set cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
+}

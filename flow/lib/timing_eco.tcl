@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 source $repo/flow/lib/report.tcl
 source $repo/flow/lib/timing.tcl
 source $repo/flow/lib/taps.tcl
+source $repo/flow/lib/incremental.tcl
 set ::clock_tree_built 1
 set eco_passes [expr {[info exists eco_passes] ? $eco_passes : 4}]
 set eco_critical_nets [expr {[info exists eco_critical_nets] ? $eco_critical_nets : 10}]
@@ -13,78 +14,6 @@ open_stage [file dirname $build]/5_route.odb
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 set block [ord::get_db_block]
-
-proc extract {name} {
-  global build corners platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach corner $corners {
-    read_spef -corner $corner $build/$name.spef
-  }
-}
-
-# every signal net's pins, and every instance's master and place, before a repair
-proc layout_state {} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set pins [lmap iterm [$net getITerms] {$iterm getId}]
-    dict set nets [$net getName] [lsort -integer $pins]
-  }
-  set insts [dict create]
-  foreach inst [$block getInsts] {
-    dict set insts [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return [list $nets $insts]
-}
-
-# A net is routed again when its pins changed or an instance on it changed its master or
-# place; the wires of all other nets are kept, and the router's first passes leave them be.
-# The incremental global route already removes the wires of the nets it routed again;
-# this catches any other change. It returns the number of nets left to route.
-proc clear_changed_wires {before} {
-  lassign $before nets insts
-  set block [ord::get_db_block]
-  set cleared 0
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $nets $name]}]
-    if {!$changed} {
-      set pins [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
-      set changed [expr {$pins ne [dict get $nets $name]}]
-    }
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set id [$inst getId]
-        if {![dict exists $insts $id] || [dict get $insts $id] ne
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-          set changed 1
-          break
-        }
-      }
-    }
-    if {$changed} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    } else {
-      incr kept
-    }
-  }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
-  puts "eco: wires of $cleared more nets cleared, $kept kept, $unrouted nets to route"
-  return $unrouted
-}
 
 # The clock leaf that feeds a register: the last trunk buffer of a band or of the tiles,
 # or the west block's buffer, found by walking up the tree from the register's clock pin.
@@ -329,7 +258,7 @@ for {set pass 2} {$pass <= $eco_passes} {incr pass} {
   upsize_slew_drivers $pass
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 15 -repair_tns 100
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  repair_hold -hold_margin 10 -max_buffer_percent 5
   detailed_placement
   global_route -end_incremental -resistance_aware
   if {[clear_changed_wires $before] == 0} {
