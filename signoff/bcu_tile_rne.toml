@@ -92,3 +92,9 @@ reason = "The 32 new flops of the revision join existing leaves of the gated clo
 figure = "eco_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 200
+
+# the change routes only its own nets and those that the router rips up beside them,
+# with the clock nets untouched
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

@@ -4,7 +4,8 @@ source $repo/flow/lib/timing.tcl
 source $repo/flow/lib/scan.tcl
 source $repo/flow/lib/taps.tcl
 set ::clock_tree_built 1
-open_stage $repo/build/$design/6_final.odb
+set base_db [expr {[info exists ::env(BASE_DB)] ? $::env(BASE_DB) : "$repo/build/$design/6_final.odb"}]
+open_stage $base_db
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -29,9 +30,18 @@ proc pin_ids {net} {
   return [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 proc changed_net {net} {
-  global base_nets
+  global base_nets base_insts
   set name [$net getName]
-  return [expr {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [pin_ids $net]}]
+  if {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [pin_ids $net]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $base_insts [$inst getName]] && [dict get $base_insts [$inst getName]] ne [place_key $inst]} {
+      return 1
+    }
+  }
+  return 0
 }
 set base_nets [dict create]
 foreach net [$block getNets] {
@@ -219,6 +229,16 @@ proc insert_before {iterm name master pins input} {
 }
 
 remove_fillers
+
+# each net's guides, as the route stage left them
+set base_guides [dict create]
+foreach net [$block getNets] {
+  dict set base_guides [$net getName] [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]
+  }]
+}
 
 # ROUND, loaded from bc_data[0] by a configuration command to word 0 while the tile is
 # idle. state[0] is the idle state of the one-hot state register.
@@ -481,17 +501,74 @@ if {[tcl::mathfunc::max {*}$eco_lengths] - [tcl::mathfunc::min {*}$eco_lengths] 
   error "eco: scan chains out of balance"
 }
 
-# The tile is routed again from a fresh global route. Incremental routes of the changed
-# nets alone left 480 and 609 markers, most of them on the 28 bank read data nets, which
-# reach 48 loads across the tile each and were given guides through full gcells, and
-# routing every net at a marker again left the same 609.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
+# a wire as the steps of its paths, and a wire of either type from them
+set decoder [odb::dbWireDecoder]
+set encoder [odb::dbWireEncoder]
+proc wire_ops {net} {
+  global decoder
+  set wire [$net getWire]
+  set ops {}
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $op {
+      0 {
+        set layer [$decoder getLayer]
+        set rule NULL
+        if {[$decoder peek] == $::odb::dbWireDecoder_RULE} {
+          $decoder next
+          set rule [$decoder getRule]
+        }
+        lappend ops [list path $layer $rule]
+      }
+      4 { lappend ops [list point {*}[$decoder getPoint]] }
+      5 { lappend ops [list point {*}[$decoder getPoint_ext]] }
+      7 { lappend ops [list via [$decoder getTechVia]] }
+      8 {
+        set at [$decoder getJunctionId]
+        lappend ops [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$at + $offset}]}]]
+      }
+      default { error "eco: the wire of [$net getName] has opcode $op" }
+    }
+  }
+  return $ops
 }
-puts "eco: wires of $cleared nets cleared"
+
+proc make_wire {net type ops} {
+  global encoder
+  $encoder begin [odb::dbWire_create $net]
+  foreach item $ops {
+    set values [lrange $item 1 end]
+    switch [lindex $item 0] {
+      path {
+        lassign $values layer rule
+        if {$rule eq "NULL"} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type $rule
+        }
+      }
+      point { $encoder addPoint {*}$values }
+      via { $encoder addTechVia {*}$values }
+      rect { $encoder addRect {*}$values }
+    }
+  }
+  $encoder end
+}
+
+proc set_wire_type {net type} {
+  set ops [wire_ops $net]
+  odb::dbWire_destroy [$net getWire]
+  make_wire $net $type $ops
+}
+
+# The whole tile is routed globally afresh for the timing of the change and its repair, as
+# in the route stage, with the wires of the base put aside until the detailed route.
+set base_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set base_wires [$net getName] [wire_ops $net]
+  odb::dbWire_destroy [$net getWire]
+}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/6_eco_congestion.rpt
@@ -625,9 +702,202 @@ if {$changed > $eco_stop} {
   error "eco: $changed cells changed, too close to the $eco_budget allowed"
 }
 
-# detailed route
+# nets that the change touched: new, connected again, or on a cell that was resized or
+# moved by a repair
+proc changed_nets {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[changed_net $net]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Only the nets that the change touched are routed again. Every other net gets its wires
+# back and every net of the base its guides, and the touched nets of the base follow the
+# guides of their old route, which the detailed router extends to their new pins. Fresh
+# guides sent the bank's 28 read data nets through full gcells, where the router left
+# hundreds of markers (r13).
+set touched [dict create]
+foreach net [changed_nets] {
+  dict set touched $net 1
+}
+set kept 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $base_guides $name]} continue
+  if {![dict exists $touched $net] && [dict exists $base_wires $name]} {
+    make_wire $net ROUTED [dict get $base_wires $name]
+    incr kept
+  }
+  $net clearGuides
+  foreach guide [dict get $base_guides $name] {
+    lassign $guide layer via_layer x_min y_min x_max y_max congested on_term
+    set box [odb::Rect]
+    $box init $x_min $y_min $x_max $y_max
+    [odb::dbGuide_create $net $layer $via_layer $box $congested] setIsConnectedToTerm $on_term
+  }
+}
+puts "eco: [dict size $touched] nets changed, $kept wires of the base kept"
+
+# signal nets with a wire on M1 to M3 within a micron of a new cell, in bins of a micron
+proc nets_beside {cells} {
+  global block decoder
+  set bin 1000
+  set near [dict create]
+  foreach name $cells {
+    set box [[$block findInst $name] getBBox]
+    for {set x [expr {([$box xMin] - $bin) / $bin}]} {$x <= ([$box xMax] + $bin) / $bin} {incr x} {
+      for {set y [expr {([$box yMin] - $bin) / $bin}]} {$y <= ([$box yMax] + $bin) / $bin} {incr y} {
+        dict set near $x,$y 1
+      }
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    set low 0
+    set last {}
+    set found 0
+    while {!$found && [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_PATH} {
+        set low [expr {[[$decoder getLayer] getRoutingLevel] <= 3}]
+        set last {}
+      } elseif {$low && $op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        if {$last eq ""} {
+          set last [list $x $y]
+        }
+        lassign $last last_x last_y
+        for {set i [expr {min($x, $last_x) / $bin}]} {$i <= max($x, $last_x) / $bin} {incr i} {
+          for {set j [expr {min($y, $last_y) / $bin}]} {$j <= max($y, $last_y) / $bin} {incr j} {
+            if {[dict exists $near $i,$j]} {
+              set found 1
+            }
+          }
+        }
+        set last [list $x $y]
+      }
+    }
+    if {$found} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The router takes a wire that ends on a gcell edge inside a pin of its net for a
+# connection to that pin, and stops (DRT-1231) when none of the pin's access points lies
+# in the same worker, so these nets are routed again.
+proc nets_ending_on_edges {} {
+  global block decoder
+  set grid [$block getGCellGrid]
+  set edges_x [dict create]
+  set edges_y [dict create]
+  foreach x [$grid getGridX] {
+    dict set edges_x $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set edges_y $y 1
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set ends {}
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y extension
+        if {$extension == 0 && ([dict exists $edges_x $x] || [dict exists $edges_y $y])} {
+          lappend ends $x $y
+        }
+      }
+    }
+    set found 0
+    foreach {x y} $ends {
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set found 1
+        }
+      }
+    }
+    if {$found} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Every wire that the change left alone is fixed for the router, the clock nets' always
+# and the others' unless they pass within a micron of a new cell, where they may have to
+# make room. The router never rips up a fixed wire, reports no marker between two fixed
+# shapes and writes back only the other nets. A routed tile read back shows it some 500
+# markers between its own wires (496 on the base of release 1.0, most of them end-of-line
+# keep-outs on M2 and M3), which it would otherwise rip up across the whole tile.
+set movable $touched
+set edge_ends 0
+foreach net [nets_ending_on_edges] {
+  if {![dict exists $movable $net]} {
+    odb::dbWire_destroy [$net getWire]
+    dict set movable $net 1
+    incr edge_ends
+  }
+}
+set beside 0
+foreach net [nets_beside $added] {
+  if {![dict exists $movable $net] && [$net getSigType] ne "CLOCK"} {
+    dict set movable $net 1
+    incr beside
+  }
+}
+set fixed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $movable $net]} continue
+  set_wire_type $net FIXED
+  lappend fixed $net
+}
+puts "eco: [llength $fixed] wires fixed for the router, $beside kept movable beside the new cells,\
+  $edge_ends cleared for ending on a gcell edge in a pin"
+
+# The detailed router runs its own schedule of passes without those that rip up every net
+# in reach (passes 17, 25, 33 and on), which would route the whole tile again. The first
+# three route only the nets without wires. A pass is size, offset, maze iterations, DRC,
+# marker and fixed shape costs, marker decay, rip-up (0 at markers, 2 near them, 3 the
+# unrouted nets) and whether it keeps to the guides.
 file delete $build/reports/6_eco_drc.rpt
-detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1 -single_step_dr
+foreach step {
+  {7 0 3 8 0 8 0.95 3 1} {7 -2 3 8 8 8 0.95 3 1} {7 -5 3 8 8 8 0.95 3 1}
+  {7 0 8 8 32 16 0.95 0 0} {7 -1 8 8 32 16 0.95 0 0} {7 -2 8 8 32 16 0.95 0 0}
+  {7 -3 8 8 32 16 0.95 0 0} {7 -4 8 8 32 16 0.95 0 0} {7 -5 8 8 32 16 0.95 0 0}
+  {7 -6 8 8 32 16 0.95 0 0} {7 0 8 16 32 24 0.95 0 0} {7 -1 8 16 32 24 0.95 0 0}
+  {7 -2 8 16 32 24 0.95 0 0} {7 -3 8 16 32 24 0.95 0 0} {7 -4 8 16 32 24 0.95 0 0}
+  {7 -5 8 16 32 32 0.95 0 0} {7 -6 8 16 32 32 0.95 0 0}
+  {7 0 8 32 32 32 0.95 0 0} {7 -1 8 32 32 32 0.95 0 0} {7 -2 8 32 32 80 0.95 0 0}
+  {7 -3 8 32 32 80 0.95 0 0} {7 -4 8 32 32 80 0.95 0 0} {7 -5 8 8 32 80 0.95 2 0}
+  {7 -6 8 32 32 80 0.95 0 0}
+  {7 0 8 64 64 80 0.95 0 0} {7 -1 8 64 64 80 0.95 0 0} {7 -2 8 64 64 80 0.95 0 0}
+  {7 -3 8 64 64 80 0.95 0 0} {7 -4 8 8 32 400 0.95 2 0} {7 -5 8 64 64 400 0.95 0 0}
+  {7 -6 8 64 64 400 0.95 0 0}
+  {7 0 8 128 128 400 0.95 0 0} {7 -1 8 128 128 400 0.95 0 0} {7 -2 8 128 128 400 0.95 0 0}
+  {7 -3 8 8 32 400 0.95 2 0} {7 -4 8 128 128 400 0.95 0 0} {7 -5 8 128 128 400 0.95 0 0}
+  {7 -6 8 128 128 800 0.99 0 0}
+  {7 0 16 128 128 800 0.99 0 0} {7 -1 16 128 128 800 0.99 0 0} {7 -2 16 8 32 800 0.99 2 0}
+  {7 -3 16 128 128 800 0.99 0 0} {7 -4 16 128 128 800 0.99 0 0} {7 -5 16 128 128 800 0.99 0 0}
+  {7 -6 16 128 128 800 0.99 0 0}
+} {
+  drt::step_dr {*}$step
+  if {[detailed_route_num_drvs] == 0} break
+}
+drt::step_end
+foreach net $fixed {
+  set_wire_type $net ROUTED
+}
 
 set markers 0
 if {[file exists $build/reports/6_eco_drc.rpt]} {
