@@ -67,7 +67,7 @@ proc chain_step {net} {
       set master [[$iterm getInst] getMaster]
       if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [$iterm getInst]
-      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -212,7 +212,7 @@ proc port_net {name} {
       }
     }
     set inst [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} break
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
     set net [[$inst findITerm Y] getNet]
   }
   return $net
@@ -470,12 +470,32 @@ foreach inst $flops {
 # The new flops are shared out evenly between the chains, each after the flop of its
 # chain that lies nearest, taking the closest pairs first, so the chains stay within one
 # flop of each other. A chain's last flop is passed over, which keeps its port as it is.
+# A flop whose output drives more than three loads or has less than 200 ps of setup slack
+# without wires is passed over too, since the new scan input adds its wire to that net
+# (on the first 1.1 base, value_1[46] of the reducer lost 22 ps of the tile's setup so).
 set quota [expr {([llength $flops] + [llength $base_chains] - 1) / [llength $base_chains]}]
+set spare [dict create]
+foreach members $base_chains {
+  foreach inst [lrange $members 0 end-1] {
+    set output [$inst findITerm QN]
+    set slack [get_property [get_pins [$output getName]] slack_max]
+    if {[llength [[$output getNet] getITerms]] <= 4 && [string is double -strict $slack] && $slack > 200} {
+      dict set spare $inst 1
+    }
+  }
+}
+puts "eco: [dict size $spare] flops with spare output slack and load"
 set pairs {}
 foreach inst $flops {
   set chain 0
   foreach members $base_chains {
-    set ranked [lsort -integer -index 0 [lmap other [lrange $members 0 end-1] {list [distance $inst $other] $other}]]
+    set candidates {}
+    foreach other [lrange $members 0 end-1] {
+      if {[dict exists $spare $other]} {
+        lappend candidates $other
+      }
+    }
+    set ranked [lsort -integer -index 0 [lmap other $candidates {list [distance $inst $other] $other}]]
     lappend pairs [list {*}[lindex $ranked 0] $inst $chain]
     incr chain
   }

@@ -45,6 +45,12 @@ set picture_detail {0 0 240 152}
 set route_hold_margin 0
 set route_hold_buffer_percent 60
 
+# Global route keeps a fifth of each layer for the router. At a quarter, the route stage
+# of r17 stopped after 94 iterations with 16 gcells one track over, all horizontal, in the
+# north band where the input slices' logic crowds beside tile 1; at a fifth it converged
+# in 43, with 13% of the strip's tracks in use.
+set route_layer_adjustment 0.20
+
 # No repair at global route. Buffers added there found the bands full and were routed
 # through the channels and the other band (135 fF on one broadcast bit, -766 ps), so the
 # top repairs setup and hold on its routed database instead.

@@ -15,7 +15,7 @@ detailed_placement
 
 # global route, which stops on any overflow
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+set_global_routing_layer_adjustment M2-$top_routing_layer [expr {[info exists route_layer_adjustment] ? $route_layer_adjustment : 0.25}]
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_stage 5_1_global_route

@@ -210,7 +210,7 @@ set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
 
 remove_fillers
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_layer_adjustment
 
 # Pass 1 routes every net again, the clock nets included, from a global route that puts
 # the most critical nets on the upper layers. At the top the nets between the bands took
