@@ -103,7 +103,7 @@ GDS := $(PYTHON_EXE) $(LIB)/gds.py --tech $(PLATFORM)/KLayout/asap7.lyt
 TILE_VIEW := DESIGN=bcu_tile THREADS=$(THREADS)
 TOP_VIEW = OUT_DIR=$(CURDIR)/$(TOP_FINAL) DESIGN=bcu_top THREADS=$(THREADS)
 
-.PHONY: cts-tile route-tile hold-tile final-tile views-tile cts-top route-top eco-top final-top views-top views signoff
+.PHONY: cts-tile route-tile hold-tile final-tile views-tile cts-top route-top eco-top repair-top final-top views-top views signoff
 
 cts-tile: place-tile
 	$(call stage,build/bcu_tile/4_cts.odb,build/bcu_tile/3_place.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl $(LIB)/scan.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/clock.tcl,build/bcu_tile/logs/4_cts.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
@@ -138,8 +138,12 @@ TOP_FINAL_ENV := OUT_DIR=$(CURDIR)/$(TOP_FINAL) DESIGN=bcu_top THREADS=$(THREADS
 eco-top: route-top
 	$(call stage,$(TOP_FINAL)/5_route.odb,build/bcu_top/5_route.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib $(BACKEND_SCRIPTS) $(LIB)/incremental.tcl $(LIB)/timing_eco.tcl $(LIB)/taps.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_3_eco.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/timing_eco.tcl)
 
-final-top: eco-top final-tile
-	$(call stage,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_top/logs/6_final.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/final.tcl)
+# slew and hold that the timing stage's last pass left, repaired on extracted wires
+repair-top: eco-top
+	$(call stage,$(TOP_FINAL)/5_4_repair.odb,$(TOP_FINAL)/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/incremental.tcl $(LIB)/extract.tcl $(LIB)/repair_eco.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_4_repair.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/repair_eco.tcl)
+
+final-top: repair-top final-tile
+	$(call stage,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/5_4_repair.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_top/logs/6_final.log,$(TOP_FINAL_ENV) ROUTED=5_4_repair $(OPENROAD) $(LIB)/final.tcl)
 	$(call stage,$(TOP_FINAL)/6_final.gds,$(TOP_FINAL)/6_final.odb build/bcu_tile/6_final.gds $(LIB)/gds.py,build/bcu_top/logs/6_final_gds.log,$(GDS) bcu_top $(TOP_FINAL)/6_final.def $(TOP_FINAL)/6_final.gds --lef $(KIT_LEFS) build/bcu_tile/bcu_tile.lef --gds $(KIT_GDS) build/bcu_tile/6_final.gds --picture $(TOP_FINAL)/reports/6_final.png)
 
 # the top's hand-off views, written like the tile's, one corner a session

@@ -7,16 +7,6 @@ open_stage $build/5_route.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extraction drops the router's patch wires from the database that it reads, and the
-# router then stops on the broken nets, so each pass extracts a copy in a session of its own.
-proc extract_copy {name database} {
-  global build corners repo
-  exec env DB=$database SPEF=$build/$name.spef openroad -no_init -exit $repo/flow/lib/extract.tcl >& $build/logs/$name.log
-  foreach corner $corners {
-    read_spef -corner $corner $build/$name.spef
-  }
-}
-
 remove_fillers
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25

@@ -69,3 +69,14 @@ proc clear_changed_wires {before} {
   puts "eco: wires of $cleared more nets cleared, $kept kept, $unrouted nets to route"
   return $unrouted
 }
+
+# Extraction drops the router's patch wires from the database that it reads, and the
+# router then stops on the broken nets, so each pass extracts a copy in a session of its own.
+proc extract_copy {name database} {
+  global build corners repo
+  file mkdir $build/logs
+  exec env DB=$database SPEF=$build/$name.spef openroad -no_init -exit $repo/flow/lib/extract.tcl >& $build/logs/$name.log
+  foreach corner $corners {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
