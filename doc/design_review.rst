@@ -379,3 +379,70 @@ base tile.
      - the revision's bench runs (12 at each level) in the sign-off of
        r14; equivalence of ``bcu_tile_rne`` against the patched RTL's
        synthesis, 6 of 6 items
+
+Release 1.0
+-----------
+
+Release 1.0 was read again as its user would read it: its cell classes, its
+hand-off folders, the README and the hand-off summaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hold buffers are 57,730 of the unit's 448,514 cells (12.9%): 6,320 of
+       a tile's 53,171 and 7,170 of the top's 23,146. They cost area and
+       power and crowd the top's bands.
+     - medium
+     - Measured on the routed release (r16): without its buffers, 4,264 of
+       the tile's 4,763 buffer trees and 3,214 of the top's 4,191 pass with
+       10 ps to spare. The route stage's 30 ps margin on placement
+       parasitics made them. The tile now repairs to 14 ps before routing
+       (8 ps plus the estimate's 1% error) and to 8 ps on extracted wires
+       after it, orders its chains by clock leaf after the tree, and repairs
+       with HB1xp67. The top repairs with no margin before routing and in
+       its timing stage on extracted wires.
+     - r16 (measurement), r17 (tile: 355 hold buffers, 47,206 cells, cell
+       area 6,437.1 um2 against the goal of 6,700), the top's rebuild and
+       the sign-off runs of release 1.1
+   * - R2
+     - The hand-off SDCs source the installed sign-off command's helper file
+       for ``at_mean_arrival``, so a chip integrator's timer cannot read
+       them.
+     - medium
+     - The hand-off target writes one self-contained SDC for each level,
+       mode and corner, with the port delays counted from the reference
+       register's measured clock arrival on the final layout
+       (``scripts/handoff_sdc.tcl``). The sign-off keeps the SDCs in
+       ``constraints/``.
+     - the hand-off target's comparison of every port's and every
+       endpoint's slack between the two SDCs (within 0.01 ps), which fails
+       on a copy with one port delay raised by 1 ps
+   * - R3
+     - The README's late-change row does not say that the ECO of release
+       1.0 cleared every wire of the tile and routed it again, clock nets
+       included (32,558 nets rerouted by the frozen check).
+     - low
+     - The ECO now restores every untouched wire, fixes it for the router
+       and routes only the nets that it touched, with the router's rip-up
+       passes left out. The revision's sign-off has a goal of at most 1,000
+       rerouted nets. The README gives both figures.
+     - frozen check of ``bcu_tile_rne`` (335 nets rerouted on the release
+       1.0 base, 0 router markers)
+   * - R4
+     - The hand-off summary shows the top at func TT with +7.7 ps of setup
+       against +314.6 ps for the tile, with no path named.
+     - low
+     - The path runs from ``u_tile5``'s ``scan_out[6]`` to the lockup latch
+       ``scan_lockup_5_6``, which is open while ``clk`` is low; the data
+       arrives 7.7 ps before the latch opens and borrows nothing. It is the
+       latch's window, not a limit of the TT view. The summary now names
+       the worst path of every mode and corner, and the borrowing of a latch.
+     - the hand-off summaries of release 1.1; ``doc/integration.rst``,
+       Hand-off

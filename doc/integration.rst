@@ -152,6 +152,13 @@ byte for byte in DEF. The summaries of its hand-off folders are in
 ``runs/r15_handoff_summaries.txt``; each folder's ``manifest.tsv`` names
 commit ``4c3ca5a`` and a clean tree.
 
+The flow of release 1.1 repairs hold at its cause and adds two stages: the
+tile's hold repair on extracted wires (``hold-tile``) and the top's repair
+after its timing stage (``repair-top``); ``final-tile`` and ``final-top``
+read their databases. Its levels are signed off one by one in runs r17 and
+r18, but its release run has not been made, so the hand-off of release 1.1
+is not gathered and the table above still names release 1.0.
+
 The summary gives the worst setup slack (WNS), the total negative setup slack
 (TNS) and the worst hold slack of every mode and corner, the startpoint and
 endpoint of each worst path, the worst IR drop of each net, and the verdict

@@ -228,3 +228,63 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router and deck)
      - 3,052
      - `r15_release.rst`
+   * - r16
+     - tile, top
+     - measurement on r15's routed databases: hold slack without each hold buffer tree, placement estimate against extraction; trials of hold buffer cells and chain order on the placed tile
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `r16_hold_measurement.rst`
+   * - r17
+     - tile
+     - rebuilt with chains by clock leaf, hold at 14 ps before routing and 8 ps after on extracted wires (HB1xp67): 355 hold buffers; SIGNOFF PASS (28 checks, record written)
+     - +51.1 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 6,437
+     - `r17_tile_hold_rebuild.rst`
+   * - r17
+     - top
+     - route stage with no hold margin (204 hold buffers): global route stopped after 94 iterations, 16 gcells one track over in the north band
+     - --
+     - --
+     - --
+     - 16 gcells
+     - --
+     - --
+     - `r18_top_and_revision.rst`
+   * - r18
+     - tile_rne
+     - ECO routing only its own nets on the r17 tile: 128 added, 28 removed (156 of 200), 353 nets rerouted; SIGNOFF PASS (29 checks, record written)
+     - +49.6 (sign-off)
+     - 0
+     - +9.7 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 6,456
+     - `r18_top_and_revision.rst`
+   * - r18
+     - top
+     - rebuilt on r17's tile: route stage with no hold margin and a fifth of each layer kept (43 global-route iterations), timing stage, new repair stage (slew at one crossing, hold to 10 ps): 1,422 hold buffers; SIGNOFF PASS (29 checks, record written); own scripts pass
+     - 0 (sign-off, latch; flop to flop +17.6); flat 0, TNS 0
+     - 0
+     - +10.0 (FF, sign-off); flat +5
+     - none
+     - 0 (router and deck)
+     - 2,607
+     - `r18_top_and_revision.rst`
+   * - r18
+     - top_rne
+     - base top's database with the r18 revised tile; SIGNOFF PASS (30 checks, record written)
+     - 0 (sign-off, latch)
+     - 0
+     - +10.0 (FF, sign-off)
+     - none
+     - 0 (router and deck)
+     - 2,607
+     - `r18_top_and_revision.rst`
