@@ -156,6 +156,12 @@ shift  SS     +534 ps      +21 ps
 shift  FF     +732 ps      +10 ps
 ====== ====== ============ ============
 
-Not done in this run: the revision's own scripts are reported in the README
-from their own run; the release run from a clean checkout and the hand-off of
-release 1.1.
+The revision's own scripts pass with the same figures: four-state reset
+(patched RTL and netlists), scan shift (tile 4,790 flops, top 41,491),
+targets (IR summed 1.50% VDD, 1.49% VSS) and flat timing (func SS 0 ps
+latch / hold +21 ps, func FF +71 / +5 ps, shift SS +534 / +21 ps, shift FF
++732 / +10 ps).
+
+Not done: the release run from a clean checkout and the hand-off of release
+1.1. The tile's route stage was not run again after ``flow/lib/route.tcl``
+gained the top's layer setting; its commands for the tile are unchanged.

@@ -1,4 +1,4 @@
-# Bomu-BCU, release 1.0
+# Bomu-BCU
 
 Bomu-BCU is the ModDown and basis-conversion unit of a BFV accelerator. It
 converts the residues of each coefficient from a source base of up to eight
@@ -13,12 +13,12 @@ from a per-limb constant; its tile is an ECO on the routed base tile.
 
 ![routed strip](doc/images/bcu_top_route.png)
 
-The routed strip (913.8 x 152.0 um, drawn by `flow/lib/gds.py` from run
-r12, whose top DEF the release run rebuilt byte for byte): eight tiles
-between the north and south bands that hold the bus slices and the broadcast
-stages, and the west block with the register port and the sequencer. The
-routed tiles are in [doc/images/bcu_tile_route.png](doc/images/bcu_tile_route.png)
-and [doc/images/bcu_tile_rne_route.png](doc/images/bcu_tile_rne_route.png).
+The routed strip (913.8 x 152.0 um, drawn by `flow/lib/gds.py` from run r18):
+eight tiles between the north and south bands that hold the bus slices and
+the broadcast stages, and the west block with the register port and the
+sequencer. The routed tiles of r17 and r18 are in
+[doc/images/bcu_tile_route.png](doc/images/bcu_tile_route.png) and
+[doc/images/bcu_tile_rne_route.png](doc/images/bcu_tile_rne_route.png).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); integration notes and the hand-off
@@ -27,31 +27,36 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.0 is signed off: one `make release` (`make signoff` at the
-release bars, then `make handoff`) from a clean checkout of commit `4c3ca5a`
-with an empty build folder rebuilt every level to GDS, the round-to-nearest
-ECO and the top's timing stage included, and gave SIGNOFF PASS at all four
-levels with nothing pending (run r15, record `runs/r15_release.rst`, 5 h
-25 min at 8 threads).
+Release 1.0 is the signed-off release. It is built from commit `5f5fae1`
+(the release run r15 was made from a clean checkout of `4c3ca5a`, whose flow
+`5f5fae1` keeps), and gave SIGNOFF PASS at all four levels with
+`--release`, nothing pending (record `runs/r15_release.rst`).
 
-| Level | Verdict (`signoff run --release`, r15) | Own scripts (r15) |
+Release 1.1 recovers the hold buffers and their area at their cause, with no
+change to the RTL, outline, macros, pins, clocks, constraints or functions.
+Its flow is in this commit. It has been built and signed off level by level
+in the working build (runs r17 and r18, below), but the release run from a
+clean checkout with an empty build folder has not been made, so release 1.1
+is not released and its hand-off folders are not gathered.
+
+| Level | Verdict, release 1.1 flow | Run |
 |---|---|---|
-| `bcu_tile` | SIGNOFF PASS, 29 checks, record compared | scan shift pass |
-| `bcu_top` | SIGNOFF PASS, 30 checks, record compared | four-state, scan shift, flat timing, targets pass |
-| `bcu_tile_rne` | SIGNOFF PASS, 30 checks, record compared | scan shift pass |
-| `bcu_top_rne` | SIGNOFF PASS, 31 checks, record compared | four-state, scan shift, flat timing, targets pass |
+| `bcu_tile` | SIGNOFF PASS, 28 checks, record written | r17 |
+| `bcu_top` | SIGNOFF PASS, 29 checks, record written | r18 |
+| `bcu_tile_rne` | SIGNOFF PASS, 29 checks, record written | r18 |
+| `bcu_top_rne` | SIGNOFF PASS, 30 checks, record written | r18 |
+| own scripts, both revisions | four-state reset, scan shift (tile 4,758 and 4,790 flops, top 41,235 and 41,491), flat timing and targets pass | r18 |
 
-Closed: both revisions at both levels, the round-to-nearest revision's
-specification, review (N1 to N7 in the design review), model, patched RTL and
-bench, the tile ECO (125 cells added, 28 tie cells removed, none moved or
-resized: 153 of the 200 allowed; the top unchanged) and the hand-off folders
-of both revisions (`build/handoff/base`, `build/handoff/rne`; summaries in
-`runs/r15_handoff_summaries.txt`). `signoff/pending` is empty.
-
-Open: nothing that the sign-off or the project's scripts fail. The known
-weaknesses below stand; the SS and FF timing, the Liberty views at those
-corners and the IR drop are estimates, because the SRAM has a typical view
-only.
+Closed in 1.1: hold repair at its cause (measured in r16; hold buffers 6,320
+to 355 a tile and 7,170 to 1,422 at the top), the locked area goals
+(tile 6,437.1 um2, goal 6,700; top 2,606.8 um2, goal 2,850), a
+round-to-nearest ECO that routes only its own nets (353 nets rerouted
+against 32,558 in 1.0, goal 1,000), self-contained hand-off SDCs per level,
+mode and corner (checked against the sign-off SDCs), and the hand-off
+summary naming each worst path. Open: the release run of 1.1 and its
+hand-off; the tile's route stage was not run again after a change to
+`flow/lib/route.tcl` that gives only the top a new global-route setting (its
+commands for the tile are unchanged), which the release run will do.
 
 RTL freeze: the base RTL is frozen at commit `a2160d7`; since then only
 assertions were added, which leave both levels' synthesized netlists
@@ -59,32 +64,43 @@ byte-identical. The revision's RTL is the frozen RTL with the patch in
 `eco/`. Coverage is 100% of lines and branches at both levels in both
 revisions.
 
-Figures below come from the release run r15 at commit `4c3ca5a` (its
-sign-off reports and own scripts). Its rebuilt DEFs equal those of r12
-(base) and r14 (revision) byte for byte; three figures were read from those
-runs' reports of the same layouts and not again: the tile's utilization at
-the floorplan, the top's worst flop-to-flop path and the `ntt_ready` to
-`ntt_data` path.
+Figures below come from runs r17 (the tile) and r18 (the revision's tile
+and both tops), built by the flow of commit `5d002e1`, and from their
+sign-off reports and own scripts; later commits change documents and run
+records only.
 
-| Target | Specification | `bcu_tile` / `bcu_top` (r15) | `bcu_tile_rne` / `bcu_top_rne` (r15) |
+| Target | Specification | `bcu_tile` / `bcu_top` (r17, r18) | `bcu_tile_rne` / `bcu_top_rne` (r18) |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns | tile setup +60.7 ps; top met in every mode and corner (worst a lockup latch that borrows; flop to flop +34.0 ps); flat 0 ps (latch), TNS 0, in every mode at SS and FF | tile +51.6 ps; top as the base (latch 0 ps); flat 0 ps (latch), TNS 0 |
-| hold, 8 ps uncertainty, SS and FF | no negative slack | tile +13.9 ps (FF); top +11.3 ps (FF), +37.8 ps (SS); flat +8 ps (func FF), +11 ps (shift FF) | tile +12.7 ps (FF); top +11.5 ps (FF), +37.8 ps (SS); flat +7 ps (func FF), +12 ps (shift FF) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns | tile setup +51.1 ps; top met in every mode and corner (worst a lockup latch that borrows, 0 ps at SS and TT; flop to flop +17.6 ps at SS); flat 0 ps (latch), TNS 0, in every mode at SS and FF | tile +49.6 ps; top as the base (latch 0 ps); flat 0 ps (latch), TNS 0 |
+| hold, 8 ps uncertainty, SS and FF | no negative slack | tile +9.8 ps (FF), +36.8 ps (SS); top +10.0 ps (FF), +21.1 ps (SS); flat +5 ps (func FF), +10 ps (shift FF) | tile +9.7 ps (FF), +33.1 ps (SS); top +10.0 ps (FF), +21.1 ps (SS); flat +5 ps (func FF), +10 ps (shift FF) |
 | register port | 200 MHz, 2.25 ns each way | in the SDC; met at both levels | met (same SDC) |
-| scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; met (`ntt_ready` to `ntt_data` +27.6 ps at SS) | met (same SDC) |
+| scratchpad input / NTT output delays | 450 ps / 400 ps | in the SDC; met | met (same SDC) |
 | outline | about 6:1 | 913.8 x 152.0 um, 6.01:1 | unchanged |
-| tile utilization | 52% | 52.0% at the floorplan, 50.8% placed, 56.0% routed | 56.1% routed |
+| tile utilization | 52% | 52.0% at the floorplan, 50.8% placed, 52.4% routed | 52.6% routed |
 | channels between tiles | at most 12 um | 6.05 um | unchanged |
 | routing layers | tile M6, top M7 | within them (sign-off routing check) | within them |
-| SLVT share | at most 28% of cells | tile 0.09%, top 1.9%, unit 0.19% | tile 0.09%, top 1.94%, unit 0.19% |
-| static IR drop, 1.5 mW per SRAM | 2.5% per rail | tile 0.49%, top 1.02% (VDD); summed 1.51% VDD, 1.49% VSS | tile 0.50%, top 1.03%; summed 1.53% VDD, 1.51% VSS |
-| port skew / clock-pin slew | 50 ps / 60 ps at TT | top 17.9 ps / 39.9 ps; tile 11.0 ps / 24.9 ps | top 17.9 ps / 39.9 ps; tile 12.2 ps / 25.0 ps |
+| SLVT share | at most 28% of cells | tile 0.10%, top 2.0%, unit 0.19% | tile 0.10%, top as the base |
+| static IR drop, 1.5 mW per SRAM | 2.5% per rail | tile 0.48%, top 1.01% (VDD); summed 1.49% VDD, 1.48% VSS | tile 0.48%, top 1.02%; summed 1.50% VDD, 1.49% VSS |
+| port skew / clock-pin slew | 50 ps / 60 ps at TT | tile 11.6 ps / 22.8 ps; top 16.9 ps / 38.5 ps | tile 11.5 ps / 23.0 ps; top as the base |
 | latency, final accumulate to `ntt_data` | at most 13 cycles | 10, asserted in the RTL on every residue | unchanged (bench) |
 | throughput, 2^16 coefficients, k = 4, n_t = 24 | at most 600,000 cycles | 589,948 | 589,948 with ROUND set (bench) |
-| late change | at most 200 cells a tile added or moved | -- | 125 added, 28 removed, 0 moved or resized (153); top unchanged (0) |
-| power, sustained workload | (no target) | tile 47.1 mW; top 387.0 mW with the eight tiles (SRAM power from their typical-only model, an estimate) | tile 47.2 mW; top 388.3 mW (estimate, as the base) |
-| cells | 26,000 a tile, 14,000 top (planned) | 53,171 a tile routed (47,124 at synthesis), 23,146 top routed (13,764 at synthesis) | 53,268 a tile (47,181 at synthesis), top 23,146 |
-| DRC | no class beyond a stock block's | tile 10,440 and top 116,971 markers, all of rules that stock blocks break too (top by rule in the r12 record) | tile 10,437 and top 116,803 stock markers, 0 beyond them |
+| late change | at most 200 cells a tile added or moved | -- | 128 added (121 of the change, 7 hold buffers), 28 removed, 0 moved or resized (156); 353 nets rerouted, clock nets only where a new flop joined a leaf (1.0 cleared and rerouted every net of the tile, clock nets included: 32,558); top unchanged |
+| cell area (locked goal) | tile 6,700 um2, top 2,850 um2 | tile 6,437.1 um2, top 2,606.8 um2 | tile 6,456.2 um2, top as the base |
+| DRC | no class beyond a stock block's | tile 10,414 and top 115,868 markers, all of rules that stock blocks break too | 0 beyond stock markers |
+
+What changed from release 1.0 (r15) to the 1.1 flow (r17, r18):
+
+| Figure | 1.0 (r15) | 1.1 (r17, r18) |
+|---|---|---|
+| hold buffers, tile / top | 6,320 / 7,170 | 355 / 1,422 |
+| cells, tile / top | 53,171 / 23,146 | 47,206 / 17,394 |
+| cell area, tile / top | 6,876.9 / 3,051.7 um2 | 6,437.1 / 2,606.8 um2 |
+| power, sustained workload, tile / top with tiles | 47.07 / 387.0 mW | 46.64 / 383.3 mW |
+| setup at SS, tile / top | +60.7 ps / 0 (latch) | +51.1 ps / 0 (latch); flop to flop +17.6 ps (+34.0 in 1.0) |
+| hold at FF, tile / top | +13.9 / +11.3 ps | +9.8 / +10.0 ps |
+| top global route | 74 extra iterations, no overflow | 43, no overflow (a fifth of each layer kept for the router) |
+| top clock insertion, SS | 414 to 723 ps | 400 to 704 ps |
+| stage times at 8 threads, tile route / top route / top timing stage | 35 / 54 / 114 min (shared machine) | 17 (+21 hold stage) / 17 / 55 (+27 repair stage) min |
 
 Known weaknesses:
 
@@ -102,15 +118,18 @@ Known weaknesses:
 - In the frozen testbench's register test, Verilator drops the random term
   of two addresses, so it always reads bank word 0x0200 and writes 0x0500.
 - A timing view times one path per output: the slow view is optimistic for
-  hold at the tile's outputs (median 27 ps at SS, where flat timing has
-  55 ps to spare) and the fast view for setup at them. Flat timing judges
-  both.
+  hold at the tile's outputs and the fast view for setup at them. Flat
+  timing judges both.
 - The four-state check decides on `sp_ready`, `ntt_valid`, `reg_ack` and
   `reg_err`. `scan_out` is unknown after reset in the netlists, because the
   chains end on flops without reset, and is reported but not judged.
-- The top's route stage needs about 100 global-route iterations in the
-  4.9 um bands, which detours the clock trunks; the timing stage routes
-  every net again before it balances the clock.
+- The top's timing stage still routes every net again before it balances
+  the clock, and its leaf balance adds delay stages in every pass (30, 16
+  and 17 in r18) without settling.
+- The top's timing stage extracts in the session that routes; its last
+  report read +9.9 ps of hold at FF, where an extraction of the written
+  database in a session of its own read -2.3 ps. The repair stage after it
+  reads the written database.
 - At the top, mutant 93 of the sign-off's draw (tile 6's start condition
   of `block_count` stuck at 1) survives in both revisions, since the top
   never sends a tile a command while it runs; the tile's own bench kills it.
@@ -121,14 +140,17 @@ Known weaknesses:
 - The scan shift check runs two-state (Verilator, cell models from the
   kit's Liberty), so it cannot see unknowns; only bits after each chain has
   filled are compared.
-- The SDCs read the mean clock arrival at the port registers through
-  `at_mean_arrival`, which they source from the installed `signoff`
-  command, so a timer elsewhere needs that file.
+- The SDCs in `constraints/`, which the sign-off reads, source the installed
+  `signoff` command's helper for `at_mean_arrival`; the hand-off SDCs are
+  self-contained, one for each mode and corner.
 - `bcu_top_rne`'s frozen check starts from the base top's routed DEF, because
   its database is a byte copy of the base's, which signoff refuses as a start.
-- 94.7% of the tile's 6,320 hold buffers are on scan paths; ordering the
-  chains by clock leaf would save 531 of them, so the tile was not rebuilt
-  for it.
+- The top's chains are not ordered by clock leaf; by r16's count that is
+  worth at most 175 buffers.
+- Hold is repaired to smaller margins than in 1.0, so its slack is smaller:
+  tile +9.8 ps at FF (+13.9 in 1.0), top +10.0 ps (+11.3), flat timing +5 ps
+  at func FF (+8). The top's worst path between flops lost setup too, +17.6
+  ps at SS against +34.0 ps.
 
 ## Tools
 
