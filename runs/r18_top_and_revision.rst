@@ -30,9 +30,7 @@ clock tree stage. Global route alone on the
 same database converged in 43 iterations (229 s) with a fifth of each layer
 kept for the router, and in 27 with 0.15 (90 s, 6% less wire). The top now
 keeps a fifth (``route_layer_adjustment`` in its setup), in the route stage
-and the timing stage. The tile keeps a quarter; its route stage was not run
-again after this change to ``flow/lib/route.tcl``, whose commands for the
-tile are unchanged.
+and the timing stage. The tile keeps a quarter.
 
 With it, the route stage converged in 43 extra iterations with no overflow,
 detailed routing ended with 0 markers, and the stage took 17 minutes (54 in
@@ -162,6 +160,9 @@ targets (IR summed 1.50% VDD, 1.49% VSS) and flat timing (func SS 0 ps
 latch / hold +21 ps, func FF +71 / +5 ps, shift SS +534 / +21 ps, shift FF
 +732 / +10 ps).
 
+After ``flow/lib/route.tcl`` gained the top's layer setting, the tile's
+route stage was run again on r17's clock-tree database (8 threads, 23
+minutes) and wrote a DEF byte-identical to r17's.
+
 Not done: the release run from a clean checkout and the hand-off of release
-1.1. The tile's route stage was not run again after ``flow/lib/route.tcl``
-gained the top's layer setting; its commands for the tile are unchanged.
+1.1.

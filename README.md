@@ -54,9 +54,9 @@ round-to-nearest ECO that routes only its own nets (353 nets rerouted
 against 32,558 in 1.0, goal 1,000), self-contained hand-off SDCs per level,
 mode and corner (checked against the sign-off SDCs), and the hand-off
 summary naming each worst path. Open: the release run of 1.1 and its
-hand-off; the tile's route stage was not run again after a change to
-`flow/lib/route.tcl` that gives only the top a new global-route setting (its
-commands for the tile are unchanged), which the release run will do.
+hand-off. After `flow/lib/route.tcl` gained the top's global-route setting,
+the tile's route stage was run again on the same clock-tree database and
+gave a byte-identical DEF.
 
 RTL freeze: the base RTL is frozen at commit `a2160d7`; since then only
 assertions were added, which leave both levels' synthesized netlists
