@@ -161,9 +161,11 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-tile signoff-top signoff-tile-rne signoff-top-rne signoff-base signoff-rne release
 
-# release 1.0: the same run from a clean checkout, at the release bars
+# a release: the same run from a clean checkout, at the release bars, named by RUN
+# (its record in runs/), which the hand-off folders carry
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	@test -n "$(RUN)" || { echo "make release needs RUN=<the run's name in runs/>" >&2; exit 1; }
+	$(MAKE) signoff SIGNOFF_FLAGS=--release RUN=$(RUN)
 
 signoff:
 	$(MAKE) -k -j 6 signoff-base signoff-rne

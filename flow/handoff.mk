@@ -5,7 +5,9 @@ TILE_FINAL ?= build/bcu_tile
 TILE_RNE_SO ?= build/so_tile_rne_full
 TOP_RNE ?= build/bcu_top_rne
 TOP_RNE_SO ?= build/so_top_rne_full
-HANDOFF_SCRIPT = python3 scripts/handoff.py --jobs $(THREADS)
+# RUN names the run in runs/ that built the levels; make release needs it
+RUN ?=
+HANDOFF_SCRIPT = python3 scripts/handoff.py --jobs $(THREADS) --run "$(RUN)"
 TILE_SDC = sdc.func=constraints/bcu_tile_func.sdc sdc.shift=constraints/bcu_tile_shift.sdc
 TOP_SDC = sdc.func=constraints/bcu_top_func.sdc sdc.shift=constraints/bcu_top_shift.sdc
 

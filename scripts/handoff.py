@@ -271,8 +271,10 @@ def picoseconds(value):
     return "--" if value is None else f"{value * 1e3:+.1f}"
 
 
-def summary(level, run):
+def summary(level, run, named_run, commit, tree):
+    built = f"run {named_run}" if named_run else "no named run"
     lines = [f"{level['name']} (cell {level['cell']}), sign-off run {relative(level['signoff'])}",
+             f"built by {built}, gathered at commit {commit[:12]} ({tree})",
              run["verdict"], "",
              f"{'Mode':<6} {'Corner':<6} {'WNS (ps)':>9} {'TNS (ps)':>9} {'Hold (ps)':>10}  Basis"]
     for (mode, corner), row in run["timing"].items():
@@ -505,6 +507,8 @@ def main():
                         help="NAME cell=CELL views=FOLDER signoff=RUN_FOLDER sdc.func=FILE sdc.shift=FILE "
                              "[blocks=LIB,...], CORNER in a block's Liberty path standing for the corner")
     parser.add_argument("--jobs", type=int, default=1, help="openroad sessions at a time for the SDCs, one thread each")
+    parser.add_argument("--run", default="", help="the run in runs/ that built the levels (a release names it), "
+                                                  "written into each summary and the manifest")
     arguments = parser.parse_args()
 
     try:
@@ -572,13 +576,13 @@ def main():
                                  ("summary.txt", f"scripts/handoff.py from {relative(level['signoff'])}")):
                 target = staging / level["name"] / name
                 if name == "summary.txt":
-                    target.write_text(summary(level, runs[level["name"]]))
+                    target.write_text(summary(level, runs[level["name"]], arguments.run, commit, tree))
                 rows.append((f"{level['name']}/{name}", target.stat().st_size, file_hash(target), source))
 
         with open(staging / "manifest.tsv", "w") as manifest:
-            manifest.write("file\tbytes\tsha256\tsource\tcommit\ttree\n")
+            manifest.write("file\tbytes\tsha256\tsource\tcommit\ttree\trun\n")
             for row in sorted(rows):
-                manifest.write("\t".join(map(str, row)) + f"\t{commit}\t{tree}\n")
+                manifest.write("\t".join(map(str, row)) + f"\t{commit}\t{tree}\t{arguments.run or '--'}\n")
 
         shutil.rmtree(out, ignore_errors=True)
         staging.rename(out)
@@ -594,7 +598,7 @@ def main():
     for level in levels:
         print((out / level["name"] / "summary.txt").read_text())
         print((out / level["name"] / "timing" / "sdc_check.txt").read_text())
-    print(f"HANDOFF {out}: {len(rows)} files, commit {commit[:12]}, tree {tree}")
+    print(f"HANDOFF {out}: {len(rows)} files, commit {commit[:12]}, tree {tree}, run {arguments.run or '--'}")
     return 0
 
 
