@@ -409,8 +409,10 @@ hand-off folders, the README and the hand-off summaries.
        with HB1xp67. The top repairs with no margin before routing and in
        its timing stage on extracted wires.
      - r16 (measurement), r17 (tile: 355 hold buffers, 47,206 cells, cell
-       area 6,437.1 um2 against the goal of 6,700), the top's rebuild and
-       the sign-off runs of release 1.1
+       area 6,437.1 um2 against the goal of 6,700), r18 (top: 1,422 hold
+       buffers, 17,394 cells, 2,606.8 um2 against 2,850), and the release
+       run r19, which rebuilt both from a clean checkout to the same counts
+       and gave SIGNOFF PASS at all four levels with ``--release``
    * - R2
      - The hand-off SDCs source the installed sign-off command's helper file
        for ``at_mean_arrival``, so a chip integrator's timer cannot read
@@ -434,7 +436,8 @@ hand-off folders, the README and the hand-off summaries.
        passes left out. The revision's sign-off has a goal of at most 1,000
        rerouted nets. The README gives both figures.
      - frozen check of ``bcu_tile_rne`` (335 nets rerouted on the release
-       1.0 base, 0 router markers)
+       1.0 base; 353 on the release 1.1 base in r18 and in the release run
+       r19; 0 router markers)
    * - R4
      - The hand-off summary shows the top at func TT with +7.7 ps of setup
        against +314.6 ps for the tile, with no path named.

@@ -132,32 +132,33 @@ Level            Final and view stages              Sign-off run               H
                  ``views-top-rne``
 ================ ================================== ========================== ==================
 
-The databases and views of release 1.0 come from one run, r15: ``make
-release`` from a clean checkout of commit ``4c3ca5a`` with an empty build
-folder, which rebuilt every level and signed all four off with
-``--release`` (record ``runs/r15_release.rst``):
+The databases and views of release 1.1 come from one run, r19: ``make
+release RUN=r19`` from a clean checkout of commit ``ef6cb5d`` with an empty
+build folder at 8 threads, which rebuilt every level and signed all four off
+with ``--release`` (record ``runs/r19_release.rst``):
 
 ================ ======= ============================================ =========================
 Level            Run     Verdict                                      Commit
 ================ ======= ============================================ =========================
-``bcu_tile``     r15     SIGNOFF PASS, 29 checks, record compared     ``4c3ca5a``
-``bcu_top``      r15     SIGNOFF PASS, 30 checks, record compared     ``4c3ca5a``
-``bcu_tile_rne`` r15     SIGNOFF PASS, 30 checks, record compared     ``4c3ca5a``
-``bcu_top_rne``  r15     SIGNOFF PASS, 31 checks, record compared     ``4c3ca5a`` (database of
+``bcu_tile``     r19     SIGNOFF PASS, 29 checks, record compared     ``ef6cb5d``
+``bcu_top``      r19     SIGNOFF PASS, 30 checks, record compared     ``ef6cb5d``
+``bcu_tile_rne`` r19     SIGNOFF PASS, 30 checks, record compared     ``ef6cb5d``
+``bcu_top_rne``  r19     SIGNOFF PASS, 31 checks, record compared     ``ef6cb5d`` (database of
                                                                       ``bcu_top``, same run)
 ================ ======= ============================================ =========================
 
-Its layouts equal those of the earlier runs r12 (base) and r14 (revision)
-byte for byte in DEF. The summaries of its hand-off folders are in
-``runs/r15_handoff_summaries.txt``; each folder's ``manifest.tsv`` names
-commit ``4c3ca5a`` and a clean tree.
+Each hand-off folder's summaries and ``manifest.tsv`` name the run (r19) and
+the commit that gathered them (``ef6cb5d``, clean tree); the summaries are
+also in ``runs/r19_handoff_summaries.txt``. The flow of release 1.1 repairs
+hold at its cause and has two stages more than 1.0's: the tile's hold repair
+on extracted wires (``hold-tile``) and the top's repair after its timing
+stage (``repair-top``); ``final-tile`` and ``final-top`` read their
+databases.
 
-The flow of release 1.1 repairs hold at its cause and adds two stages: the
-tile's hold repair on extracted wires (``hold-tile``) and the top's repair
-after its timing stage (``repair-top``); ``final-tile`` and ``final-top``
-read their databases. Its levels are signed off one by one in runs r17 and
-r18, but its release run has not been made, so the hand-off of release 1.1
-is not gathered and the table above still names release 1.0.
+Release 1.0 came from run r15, a clean checkout of commit ``4c3ca5a`` (its
+flow is kept at ``5f5fae1``): SIGNOFF PASS at all four levels with
+``--release`` (record ``runs/r15_release.rst``, summaries
+``runs/r15_handoff_summaries.txt``).
 
 The summary gives the worst setup slack (WNS), the total negative setup slack
 (TNS) and the worst hold slack of every mode and corner, the startpoint and
@@ -166,21 +167,25 @@ line of the sign-off run with its folder. WNS and hold are read from the path
 reports. TNS adds up the negative slack of every endpoint that the run's timer
 listed, since the path reports hold only the five worst paths of each group.
 ``manifest.tsv`` lists every file with its size, SHA-256 and source, the
-commit of the checkout that gathered it and whether that working tree was
-clean. A hand-off for release must be gathered from a clean checkout.
+commit of the checkout that gathered it, whether that working tree was
+clean, and the run that built the levels (``RUN``, which ``make release``
+requires; ``--`` outside a release). The first lines of each summary say
+the same. A hand-off for release must be gathered from a clean checkout.
 
 A path into a latch is timed to the latch's opening edge. When the data
 arrives later, the latch borrows the difference from the path that it
 launches, and the slack of the path into the latch reads 0. The top's
 functional WNS at every corner is of this kind. Its worst paths run from a
 tile's ``scan_out`` pin to the scan lockup latch (``DLLx2``, open while
-``clk`` is low) that feeds the next tile. In r15 the data reaches
-``scan_lockup_5_6`` 7.7 ps before the latch opens at TT, so nothing is
-borrowed, and ``scan_lockup_1_6`` borrows 124 ps of the 479 ps that it can
-lend at SS. The paths that these latches launch into the next tile keep at
-least 362 ps at TT and 213 ps at SS. The top's worst functional setup path
-that ends at no latch is the one to ``sp_ready``, with 134.4 ps at TT and
-8.4 ps at SS.
+``clk`` is low) that feeds the next tile. In r19 the data from ``u_tile2``
+reaches ``scan_lockup_2_6`` after the latch opens: it borrows 136.8 ps at SS
+and 2.8 ps at TT, and nothing at FF, where the path keeps +83.0 ps. The paths
+that these latches launch into the next tile keep at least 249.3 ps at SS and
+382.8 ps at TT. The top's worst functional setup path that ends at no latch
+is ``u_sequencer/access_address[10]`` to ``command_valid`` at SS, with 17.3
+ps, and the one to ``sp_ready`` at TT and FF, with 168.2 and 240.0 ps. In
+release 1.0 (r15) the data reached ``scan_lockup_5_6`` 7.7 ps before the
+latch opened at TT, which its summary showed as +7.7 ps of setup.
 
 ``fakeram7_256x32`` has a typical Liberty view only, and the SDCs derate its
 arcs by 10% each way. Every timing figure at SS and FF, and the Liberty views

@@ -288,3 +288,13 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router and deck)
      - 2,607
      - `r18_top_and_revision.rst`
+   * - r19
+     - all four
+     - release 1.1: ``make release RUN=r19`` from a clean checkout of ``ef6cb5d``, empty build folder, 8 threads; every level rebuilt (tile stages byte-identical to r17/r18, the top's timing stage not: same cell counts, hold +10.1 at FF); SIGNOFF PASS with ``--release`` at all four levels (29, 30, 30, 31 checks, record compared); own scripts pass for both revisions; hand-off gathered
+     - tile +51.1, tile_rne +49.6; tops 0 (latch; flop to flop +17.3); flat 0, TNS 0
+     - 0
+     - tile +9.8, tile_rne +9.7, tops +10.1 (FF, sign-off); flat +5
+     - none
+     - 0 (router and deck)
+     - 6,437 / 6,456 / 2,607
+     - `r19_release.rst`
