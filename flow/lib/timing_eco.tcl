@@ -260,7 +260,10 @@ for {set pass 2} {$pass <= $eco_passes} {incr pass} {
   repair_timing -setup -setup_margin 15 -repair_tns 100
   repair_hold -hold_margin 10 -max_buffer_percent 5
   detailed_placement
-  global_route -end_incremental -resistance_aware
+  # Named here: without a name, the incremental route wrote its congestion report into
+  # the working folder under a file name of one control character (r18, r19).
+  global_route -end_incremental -resistance_aware \
+    -congestion_report_file $build/reports/5_3_congestion_incremental_$pass.rpt
   if {[clear_changed_wires $before] == 0} {
     puts "eco: pass $pass changed no net"
     break
