@@ -35,7 +35,7 @@ synth-tile: kit
 	$(call stage,build/bcu_tile/1_synth.v,$(RTL) $(LIB)/kit.tcl $(LIB)/synth.tcl,build/bcu_tile/logs/1_synth.log,DESIGN=bcu_tile yosys -c $(LIB)/synth.tcl)
 
 floorplan-tile: synth-tile
-	$(call stage,build/bcu_tile/2_floorplan.odb,build/bcu_tile/1_synth.v constraints/bcu_tile_func.sdc $(LIB)/kit.tcl $(LIB)/open.tcl $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/report.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/floorplan.tcl flow/bcu_tile/pdn.tcl,build/bcu_tile/logs/2_floorplan.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/floorplan.tcl)
+	$(call stage,build/bcu_tile/2_floorplan.odb,build/bcu_tile/1_synth.v constraints/bcu_tile_func.sdc $(LIB)/kit.tcl $(LIB)/open.tcl $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/report.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/floorplan.tcl flow/bcu_tile/pdn.tcl $(LIB)/spares.tcl flow/bcu_tile/spares.tcl flow/bcu_tile/change_kit.tsv,build/bcu_tile/logs/2_floorplan.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/floorplan.tcl)
 
 place-tile: floorplan-tile
 	$(call stage,build/bcu_tile/3_place.odb,build/bcu_tile/2_floorplan.odb $(PLACE_SCRIPTS) flow/bcu_tile/setup.tcl flow/bcu_tile/scan.tcl,build/bcu_tile/logs/3_place.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/place.tcl)
@@ -49,7 +49,7 @@ synth-top: kit
 
 # the routed tile's views overwrite the placed abstract, so the top starts after them
 floorplan-top: synth-top views-tile
-	$(call stage,build/bcu_top/2_floorplan.odb,build/bcu_top/1_synth.v build/bcu_tile/bcu_tile.lef build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(LIB)/kit.tcl $(LIB)/open.tcl $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/report.tcl flow/bcu_top/setup.tcl flow/bcu_top/floorplan.tcl flow/bcu_top/pdn.tcl,build/bcu_top/logs/2_floorplan.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/floorplan.tcl)
+	$(call stage,build/bcu_top/2_floorplan.odb,build/bcu_top/1_synth.v build/bcu_tile/bcu_tile.lef build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(LIB)/kit.tcl $(LIB)/open.tcl $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/report.tcl flow/bcu_top/setup.tcl flow/bcu_top/floorplan.tcl flow/bcu_top/pdn.tcl $(LIB)/spares.tcl flow/bcu_top/spares.tcl,build/bcu_top/logs/2_floorplan.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/floorplan.tcl)
 
 place-top: floorplan-top
 	$(call stage,build/bcu_top/3_place.odb,build/bcu_top/2_floorplan.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib $(PLACE_SCRIPTS) flow/bcu_top/setup.tcl flow/bcu_top/scan.tcl,build/bcu_top/logs/3_place.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/place.tcl)
@@ -255,6 +255,11 @@ RNE_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv tb/models/* tests/cases/* model/
 RNE_PATCHES := eco/rne_rtl.patch $(wildcard eco/rne_bench.patch)
 RNE_COPY = rm -rf $(RNE_SRC) && mkdir -p $(RNE_SRC) && cp --parents $(RNE_SOURCES) $(RNE_SRC) \
   $(foreach patch,$(RNE_PATCHES),&& patch -p1 --batch --fuzz=0 -d $(RNE_SRC) -i $(CURDIR)/$(patch))
+
+# spare cells for the round-to-nearest change, by kind (flow/bcu_tile/change_kit.tsv, committed)
+.PHONY: change-kit
+change-kit: kit rne-sources
+	tclsh flow/bcu_tile/change_kit_table.tcl
 
 .PHONY: rne-sources synth-tile-rne
 

@@ -16,6 +16,10 @@ set classes {
   design "slew and design repair"
   setup "setup repair"
   scan "scan lockup latches"
+  spare "spare cells"
+  spare_flop "  of which scan flops"
+  spare_used "  of which in use"
+  spare_area "  their area, um2"
   other "unmatched"
   total "standard cells"
   filler "filler cells"
@@ -165,8 +169,23 @@ proc count_classes {path previous_masters} {
       set on_clock [expr {$output_net eq "NULL" || [llength [$output_net getITerms]] + [llength [$output_net getBTerms]] == 1}]
     }
 
-    # class by the net driven, then by the name the tool gave
-    if {[string match ICG* $master_name]} {
+    # class by the net driven, then by the name the tool gave; a spare is in use once an
+    # input other than its clock and scan pins has left its island's tie
+    if {[string match spare_* $name]} {
+      set class spare
+      set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
+      dict set count spare_area [format %.1f [expr {([dict exists $count spare_area] ? [dict get $count spare_area] : 0) + $area}]]
+      if {[string match SDFH* $master_name]} {
+        dict incr count spare_flop
+      }
+      foreach iterm $inputs {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {CLK SE SI} && ![string match spare_*_low [[$iterm getNet] getName]]} {
+          dict incr count spare_used
+          break
+        }
+      }
+    } elseif {[string match ICG* $master_name]} {
       set class clock_gate
     } elseif {$on_clock} {
       if {[regexp {^(clkbuf|delaybuf)_|^clkload\d+$} $name]} {

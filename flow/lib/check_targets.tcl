@@ -187,6 +187,85 @@ proc sram_pin_side {inst} {
   return [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? "west" : "east"}]
 }
 
+# Spare cells: none in a macro's halo or in the channel in front of an SRAM's pin edge,
+# every gate input and flop D on a spare tie, no gate output loaded, every flop on the
+# scan enable (its place in a chain is checked with the chains).
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+proc check_spares {halo_x halo_y {keepout 0} {channel 0}} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set keep_areas {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keep_areas [list "halo of [$inst getName]" [expr {[$box xMin] - int($halo_x * $dbu)}] [expr {[$box yMin] - int($halo_y * $dbu)}] \
+      [expr {[$box xMax] + int($halo_x * $dbu)}] [expr {[$box yMax] + int($halo_y * $dbu)}]]
+    if {$channel > 0 && [string match fakeram* [[$inst getMaster] getName]]} {
+      set depth [expr {int(($keepout + $channel) * $dbu)}]
+      if {[sram_pin_side $inst] eq "west"} {
+        lappend keep_areas [list "channel of [$inst getName]" [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+      } else {
+        lappend keep_areas [list "channel of [$inst getName]" [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+      }
+    }
+  }
+  set spares 0
+  set inside {}
+  set loose {}
+  # the scan enable port's net and the nets of its buffer tree
+  set scan_enable {}
+  set pending [list [[$::block findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend scan_enable $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pending [[output_iterm [$iterm getInst]] getNet]
+      }
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    incr spares
+    set box [$inst getBBox]
+    foreach area $keep_areas {
+      if {[overlaps $box {*}[lrange $area 1 4]]} {
+        lappend inside "[$inst getName] in the [lindex $area 0]"
+      }
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[string match SDFH* $master]} {
+        if {$pin eq "SE" && $net ni $scan_enable} {
+          lappend loose "[$inst getName]/SE"
+        }
+        if {$pin eq "D" && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
+          lappend loose "[$inst getName]/D"
+        }
+        if {$pin in {SI CLK} && $net eq "NULL"} {
+          lappend loose "[$inst getName]/$pin"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+          lappend loose "[$inst getName]/$pin"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend loose "[$inst getName]/$pin"
+      }
+    }
+  }
+  check {$spares > 0} "$spares spare cells"
+  check {[llength $inside] == 0} "no spare cell in a macro halo or SRAM pin channel [lrange $inside 0 4]"
+  check {[llength $loose] == 0} "spare inputs tied, outputs open, flops on the scan enable [lrange $loose 0 4]"
+}
+
 if {$design eq "bcu_tile"} {
   set core [$block getCoreArea]
 
@@ -239,6 +318,8 @@ if {$design eq "bcu_tile"} {
     }
   }
   check {$crowded == 0} "no cell within $pin_keepout um of an SRAM pin edge ($crowded)"
+
+  check_spares $pin_keepout $macro_halo_y $pin_keepout $pin_channel
 
   # pins
   check_port_sides {bc_* in_* scan_in* scan_en clk} north
@@ -305,6 +386,7 @@ if {$design eq "bcu_top"} {
     check {abs([ord::microns_to_dbu [port_x $name]] - $middle) <= [ord::microns_to_dbu 3.0]} "$name in the middle channel"
   }
   check_layers M7
+  check_spares $tile_halo_x $tile_halo_y
 
   # chains 0 to 7 through every tile with a lockup latch at each boundary, 8 and 9 through the top's flops
   set flops 0

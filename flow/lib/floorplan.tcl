@@ -31,6 +31,11 @@ if {[llength [info procs place_groups]]} {
   place_groups
 }
 
+# spare cells, fixed before global placement
+source $repo/flow/lib/spares.tcl
+source $repo/flow/$design/spares.tcl
+global_connect
+
 # Synthesis leaves a buffer behind a tie where a constant leaves a module on several
 # ports, and the tie repair after placement cannot reach through it. These buffers go
 # here, since after timing-driven placement the same remove_buffers call took out every

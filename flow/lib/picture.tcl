@@ -1,4 +1,4 @@
-# the placement drawn as boxes: macros, blocks, flops, SLVT and other cells, channels
+# the placement drawn as boxes: macros, blocks, flops, SLVT, spare and other cells, channels
 proc box_microns {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
@@ -15,6 +15,8 @@ proc write_picture {path width {area {}}} {
     set name [$master getName]
     if {[$master isBlock]} {
       set kind [expr {[string match fakeram* $name] ? "macro" : "block"}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      set kind spare
     } elseif {[string match TAPCELL* $name]} {
       set kind tap
     } elseif {[string match SDF* $name] || [string match DFF* $name] || [string match DLL* $name]} {
