@@ -116,7 +116,7 @@ hold-tile: route-tile
 	$(call stage,build/bcu_tile/5_3_hold.odb,build/bcu_tile/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/incremental.tcl $(LIB)/extract.tcl $(LIB)/hold_eco.tcl flow/bcu_tile/setup.tcl,build/bcu_tile/logs/5_3_hold.log,DESIGN=bcu_tile THREADS=$(THREADS) $(OPENROAD) $(LIB)/hold_eco.tcl)
 
 final-tile: hold-tile
-	$(call stage,build/bcu_tile/6_final.odb,build/bcu_tile/5_3_hold.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_tile/logs/6_final.log,DESIGN=bcu_tile ROUTED=5_3_hold THREADS=$(THREADS) $(OPENROAD) $(LIB)/final.tcl)
+	$(call stage,build/bcu_tile/6_final.odb,build/bcu_tile/5_3_hold.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl $(LIB)/routed_report.tcl,build/bcu_tile/logs/6_final.log,DESIGN=bcu_tile ROUTED=5_3_hold THREADS=$(THREADS) $(OPENROAD) $(LIB)/final.tcl)
 	$(call stage,build/bcu_tile/6_final.gds,build/bcu_tile/6_final.odb $(LIB)/gds.py,build/bcu_tile/logs/6_final_gds.log,$(GDS) bcu_tile build/bcu_tile/6_final.def build/bcu_tile/6_final.gds --lef $(KIT_LEFS) --gds $(KIT_GDS) --picture build/bcu_tile/reports/6_final.png)
 
 # the routed tile's views replace the placed abstract that the top's first placement used
@@ -136,14 +136,14 @@ TOP_FINAL := build/bcu_top/eco
 TOP_FINAL_ENV := OUT_DIR=$(CURDIR)/$(TOP_FINAL) DESIGN=bcu_top THREADS=$(THREADS)
 
 eco-top: route-top
-	$(call stage,$(TOP_FINAL)/5_route.odb,build/bcu_top/5_route.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib $(BACKEND_SCRIPTS) $(LIB)/incremental.tcl $(LIB)/timing_eco.tcl $(LIB)/taps.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_3_eco.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/timing_eco.tcl)
+	$(call stage,$(TOP_FINAL)/5_route.odb,build/bcu_top/5_route.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib $(BACKEND_SCRIPTS) $(LIB)/incremental.tcl $(LIB)/timing_eco.tcl $(LIB)/routed_report.tcl $(LIB)/taps.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_3_eco.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/timing_eco.tcl)
 
 # slew and hold that the timing stage's last pass left, repaired on extracted wires
 repair-top: eco-top
 	$(call stage,$(TOP_FINAL)/5_4_repair.odb,$(TOP_FINAL)/5_route.odb $(BACKEND_SCRIPTS) $(LIB)/incremental.tcl $(LIB)/extract.tcl $(LIB)/repair_eco.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_4_repair.log,$(TOP_FINAL_ENV) $(OPENROAD) $(LIB)/repair_eco.tcl)
 
 final-top: repair-top final-tile
-	$(call stage,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/5_4_repair.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl,build/bcu_top/logs/6_final.log,$(TOP_FINAL_ENV) ROUTED=5_4_repair $(OPENROAD) $(LIB)/final.tcl)
+	$(call stage,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/5_4_repair.odb $(BACKEND_SCRIPTS) $(LIB)/final.tcl $(LIB)/routed_report.tcl,build/bcu_top/logs/6_final.log,$(TOP_FINAL_ENV) ROUTED=5_4_repair $(OPENROAD) $(LIB)/final.tcl)
 	$(call stage,$(TOP_FINAL)/6_final.gds,$(TOP_FINAL)/6_final.odb build/bcu_tile/6_final.gds $(LIB)/gds.py,build/bcu_top/logs/6_final_gds.log,$(GDS) bcu_top $(TOP_FINAL)/6_final.def $(TOP_FINAL)/6_final.gds --lef $(KIT_LEFS) build/bcu_tile/bcu_tile.lef --gds $(KIT_GDS) build/bcu_tile/6_final.gds --picture $(TOP_FINAL)/reports/6_final.png)
 
 # the top's hand-off views, written like the tile's, one corner a session

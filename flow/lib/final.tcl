@@ -1,22 +1,19 @@
 source [file join [file dirname [info script]] open.tcl]
-source $repo/flow/lib/report.tcl
-source $repo/flow/lib/timing.tcl
-set ::clock_tree_built 1
 # the route stage's database, or that of a repair after it
 set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_route"}]
-open_stage $build/$routed.odb
-set_propagated_clock [all_clocks]
+read_db $build/$routed.odb
 
-# database, DEF and netlist go out before extraction, which drops the router's patches
+# database, DEF and netlist
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]] $build/6_final.v
 
-# parasitics from the platform's extraction rules, read at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/6_final.spef
+# parasitics and timing in a session of their own on the written database
+file mkdir $build/logs
+exec env DB=$build/6_final.odb REPORT=6_final openroad -no_init -exit $repo/flow/lib/routed_report.tcl \
+  >& $build/logs/6_final_report.log
+set summary [open $build/reports/6_final.txt]
+foreach line [split [string trim [read $summary]] "\n"] {
+  puts "6_final: $line"
 }
-report_timing_stage 6_final
+close $summary

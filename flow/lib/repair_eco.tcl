@@ -3,7 +3,16 @@ source $repo/flow/lib/report.tcl
 source $repo/flow/lib/timing.tcl
 source $repo/flow/lib/incremental.tcl
 set ::clock_tree_built 1
-open_stage $build/5_route.odb
+set database $build/5_route.odb
+
+# Parasitics come before the SDC, which picks the register that the port delays count from
+# as it is read, so that the register is the one sign-off picks on extracted wires. Picked
+# on the bare wires of the timing stage's output in r19, it read -2.3 ps of hold at FF
+# where sign-off read +1.8 ps.
+read_db $database
+source $platform/setRC.tcl
+extract_copy 5_4_repair_1 $database
+read_flow_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -33,9 +42,10 @@ proc slew_violators {} {
 # hold at FF). Each buffer or inverter that drives such a pin becomes the strongest of its
 # kind and, across the bands, moves under its load, hold is repaired to the timing stage's 10 ps,
 # and the router routes again only the nets that changed.
-set database $build/5_route.odb
 for {set pass 1} {$pass <= 3} {incr pass} {
-  extract_copy 5_4_repair_$pass $database
+  if {$pass > 1} {
+    extract_copy 5_4_repair_$pass $database
+  }
   report_timing_stage 5_4_repair_$pass
   set pins [slew_violators]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -280,10 +280,17 @@ check_placement
 global_connect
 write_db $build/5_route.odb
 
-# The extraction drops the router's patch wires from the database, so the last one comes
-# after the database is written (r09 lost 8,488 M2 patches to it and failed its DRC).
-extract 5_3_routed
-report_timing_stage 5_3_eco
+# The last report comes from a session of its own on the written database. This session
+# read the SDC on the route stage's tree, and keeps the register that the port delays count
+# from, which the leaves' delay stages then moved.
+file mkdir $build/logs
+exec env DB=$build/5_route.odb REPORT=5_3_eco openroad -no_init -exit $repo/flow/lib/routed_report.tcl \
+  >& $build/logs/5_3_eco_report.log
+set summary [open $build/reports/5_3_eco.txt]
+foreach line [split [string trim [read $summary]] "\n"] {
+  puts "5_3_eco: $line"
+}
+close $summary
 
 set markers 0
 if {[file exists $build/reports/5_route_drc.rpt]} {
