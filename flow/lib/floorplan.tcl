@@ -35,6 +35,7 @@ if {[llength [info procs place_groups]]} {
 source $repo/flow/lib/spares.tcl
 source $repo/flow/$design/spares.tcl
 global_connect
+hold_spares
 
 # Synthesis leaves a buffer behind a tie where a constant leaves a module on several
 # ports, and the tie repair after placement cannot reach through it. These buffers go

@@ -3,7 +3,16 @@ source $repo/flow/lib/report.tcl
 source $repo/flow/lib/timing.tcl
 source $repo/flow/lib/incremental.tcl
 set ::clock_tree_built 1
-open_stage $build/5_route.odb
+set database $build/5_route.odb
+
+# Parasitics come before the SDC, which picks the register that the port delays count from
+# as it is read, as in the top's repair stage. Picked on the placement estimate, the
+# register made this stage read 8.2 ps of hold at FF on the first 1.2 base where the
+# final report, extracted first, read 4.8 ps on the same ports.
+read_db $database
+source $platform/setRC.tcl
+extract_copy 5_3_hold_1 $database
+read_flow_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -13,9 +22,10 @@ set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
 # Hold that the route stage left short of the level's margin is repaired on the extracted
 # wires, and the router routes again only the nets that the repair changed.
-set database $build/5_route.odb
 for {set pass 1} {$pass <= 3} {incr pass} {
-  extract_copy 5_3_hold_$pass $database
+  if {$pass > 1} {
+    extract_copy 5_3_hold_$pass $database
+  }
   report_timing_stage 5_3_hold_$pass
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   if {$hold >= $eco_hold_margin} {

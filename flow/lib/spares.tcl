@@ -95,8 +95,6 @@ proc spare_fit {space y x width limit} {
 # width: a tie cell, then the flops on the clock nets given, then the gates. Every gate
 # input and every flop's D is on the island's tie cell, each gate output is left open,
 # and each flop takes the scan enable and joins the chains when they are stitched.
-# Gates and tie are dont_touch, so that neither repair nor the tie repair changes them;
-# flops are not, since the clock tree builder stops on a dont_touch sink.
 proc spare_island {space_name name x y width flop_clocks kinds} {
   upvar 1 $space_name space
   set block [ord::get_db_block]
@@ -146,7 +144,6 @@ proc spare_island {space_name name x y width flop_clocks kinds} {
     if {$suffix eq "tie"} {
       set low [odb::dbNet_create $block spare_${name}_low]
       [$inst findITerm L] connect $low
-      $inst setDoNotTouch 1
     } elseif {[string match flop* $suffix]} {
       [$inst findITerm D] connect $low
       [$inst findITerm CLK] connect $clock
@@ -157,7 +154,6 @@ proc spare_island {space_name name x y width flop_clocks kinds} {
           $iterm connect $low
         }
       }
-      $inst setDoNotTouch 1
     }
   }
   return [llength $cells]
@@ -171,4 +167,24 @@ proc spare_cells {} {
     }
   }
   return $found
+}
+
+# Gates and ties become dont_touch once their supply pins are on the grid, since
+# global_connect passes over a dont_touch cell without a word, so that neither repair nor
+# the tie repair changes them. Flops stay free, since the clock tree builder stops on a
+# dont_touch sink.
+proc hold_spares {} {
+  set held 0
+  foreach inst [spare_cells] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "spares: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "spares: $held gates and ties held"
 }
