@@ -124,7 +124,7 @@ views-tile: final-tile abstract-tile
 	$(call stage,build/bcu_tile/bcu_tile_FF.spef,build/bcu_tile/6_final.odb constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/views.tcl $(LIB)/view_derate.tcl,build/bcu_tile/logs/views.log,$(TILE_VIEW) CORNERS=SS $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=TT $(OPENROAD) $(LIB)/views.tcl && $(TILE_VIEW) CORNERS=FF $(OPENROAD) $(LIB)/views.tcl)
 
 cts-top: views-tile place-top
-	$(call stage,build/bcu_top/4_cts.odb,build/bcu_top/3_place.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl flow/bcu_top/setup.tcl flow/bcu_top/clock.tcl,build/bcu_top/logs/4_cts.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
+	$(call stage,build/bcu_top/4_cts.odb,build/bcu_top/3_place.odb build/bcu_tile/bcu_tile_SS.lib build/bcu_tile/bcu_tile_FF.lib constraints/bcu_top_func.sdc $(BACKEND_SCRIPTS) $(LIB)/cts.tcl $(LIB)/taps.tcl $(LIB)/scan.tcl flow/bcu_top/setup.tcl flow/bcu_top/clock.tcl,build/bcu_top/logs/4_cts.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/cts.tcl)
 
 route-top: cts-top
 	$(call stage,build/bcu_top/5_route.odb,build/bcu_top/4_cts.odb $(BACKEND_SCRIPTS) $(LIB)/route.tcl flow/bcu_top/setup.tcl,build/bcu_top/logs/5_route.log,DESIGN=bcu_top THREADS=$(THREADS) $(OPENROAD) $(LIB)/route.tcl)

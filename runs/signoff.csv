@@ -2,7 +2,7 @@ name,figure,value
 bcu_tile,bench_poly_cycles,589948
 bcu_tile,bench_stream_end_ns,25302
 bcu_tile,bench_stream_start_ns,19418
-bcu_tile,cell_area_um2,6437.07
+bcu_tile,cell_area_um2,6573.39
 bcu_tile,core_area_um2,14498.4
 bcu_tile,die_area_um2,15013
 bcu_tile,excepted_endpoints,0

@@ -178,3 +178,8 @@ foreach net [$block getNets] {
     set_dont_touch [get_nets [$net getName]]
   }
 }
+
+# the top's own chains again, by clock leaf (chains 0 to 7 pass through the tiles and
+# their lockup latches and keep their order)
+source $repo/flow/lib/scan.tcl
+order_chains_by_leaf {8 9}

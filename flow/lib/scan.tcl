@@ -211,13 +211,18 @@ proc remove_idle_buffers {names} {
 
 # Each chain keeps its flops and ports but visits the flops of one clock leaf together,
 # in the order of their mean place in the chain, since a hop between leaves carries their
-# skew into its hold.
-proc order_chains_by_leaf {} {
+# skew into its hold. Without a list, every chain of the block is ordered.
+proc order_chains_by_leaf {{chains {}}} {
   set block [ord::get_db_block]
+  if {![llength $chains]} {
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+      lappend chains $chain
+    }
+  }
   set hops_before 0
   set hops_after 0
   set scan_nets {}
-  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  foreach chain $chains {
     set flops [chain_flops $chain]
     set groups [dict create]
     set places [dict create]

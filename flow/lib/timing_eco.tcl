@@ -158,10 +158,17 @@ proc upsize_slew_drivers {pass} {
 
 # Post-route clock balance (top only). The tree was balanced by group on global-route
 # parasitics; the routed trunks differ by leaf (r08: the west half's leaves 35 to 40 ps
-# after the east half's in every trunk). Each leaf whose registers come a delay stage or
-# more before the latest leaf gets a chain of delay buffers ahead of its loads.
+# after the east half's in every trunk). Each leaf whose registers come half a delay stage
+# or more before the target gets a chain of delay buffers ahead of its own buffer, so that
+# every stage drives only the next one's input. A BUFx4 that took over a leaf's load cost
+# 28 ps after a band leaf and 44 to 48 ps at a tile's clk pin, against 24 to 26 ps between
+# stages (r19 at SS). A chain still costs about 7 ps more than its stages, because its
+# first stage takes the slow edge at the end of the trunk's leg (31 to 39 ps at SS on the
+# r19 inputs). The target is the latest leaf of the first balance and stays fixed: a leaf
+# that the rounding put past the latest raised the next pass's target, and every pass
+# added stages (r19: 30, 16 and 17, the latest leaf at 637, 666 and 690 ps).
 proc balance_leaves {pass} {
-  global build block
+  global build block balance_target
   set library [open [lindex [block_libs SS] 0]]
   if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} [read $library] -> insertion]} {
     error "no clock insertion delay in the tile's slow view"
@@ -174,24 +181,23 @@ proc balance_leaves {pass} {
     return 0
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {![info exists balance_target]} {
+    set balance_target $latest
+  }
   set stage_delay 25.0
+  set first_stage_extra 7.0
   set added 0
   foreach leaf [lsort [dict keys $means]] {
     set mean [dict get $means $leaf]
-    set count [expr {int(round(($latest - $mean) / $stage_delay))}]
+    set count [expr {max(0, int(round(($balance_target - $mean - $first_stage_extra) / $stage_delay)))}]
     puts $report [format "%-22s %7.1f ps, %d delay stages" $leaf $mean $count]
     if {$count == 0} continue
     set leaf_inst [$block findInst $leaf]
-    set net [[$leaf_inst findITerm Y] getNet]
+    set input [$leaf_inst findITerm A]
+    set net [$input getNet]
     unset_dont_touch [get_nets [$net getName]]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend loads $iterm
-      }
-    }
     lassign [$leaf_inst getLocation] x y
-    delay_pins $loads $count BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] ${leaf}_delay$pass
+    delay_pins [list $input] $count BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] ${leaf}_delay$pass
     set_dont_touch [get_nets [$net getName]]
     for {set stage 0} {$stage < $count} {incr stage} {
       set_dont_touch [get_nets ${leaf}_delay${pass}_${stage}_clock]
@@ -199,7 +205,8 @@ proc balance_leaves {pass} {
     incr added $count
   }
   close $report
-  puts "eco: $added clock delay stages at the leaves, latest leaf at [format %.1f $latest] ps"
+  puts "eco: $added clock delay stages at the leaves, target [format %.1f $balance_target] ps,\
+    latest leaf at [format %.1f $latest] ps"
   return $added
 }
 
@@ -252,6 +259,18 @@ detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -v
 for {set pass 2} {$pass <= $eco_passes} {incr pass} {
   extract 5_3_routed_$pass
   report_timing_stage 5_3_routed_$pass
+
+  # Clock cells stay where the route stage or the last pass put them. Detailed placement
+  # moved trunk buffers by up to a row to make room for hold buffers, and their legs,
+  # routed again, made the north trunk's west half up to 28 ps later by the last pass.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+      [$driver getInst] setPlacementStatus FIRM
+    }
+  }
+
   set before [layout_state]
   global_route -start_incremental
   balance_leaves $pass
