@@ -13,6 +13,8 @@ import sys
 import textwrap
 from pathlib import Path
 
+import spare_list
+
 REPO = Path(os.path.abspath(__file__)).parent.parent
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
@@ -92,7 +94,7 @@ def level_files(level):
 
 def read_only_files(level):
     run = Path(level["signoff"])
-    files = [run / "report.json"]
+    files = [run / "report.json", Path(level["views"]) / "6_final.def"]
     for mode in MODES:
         files.append(Path(level[f"sdc.{mode}"]))
         for corner in CORNERS:
@@ -571,6 +573,23 @@ def main():
             level = next(level for level in levels if level["name"] == name)
             rows.append((f"{name}/{target.name}", target.stat().st_size, file_hash(target),
                          f"scripts/handoff_sdc.tcl from {relative(level[f'sdc.{mode}'])} at {corner}"))
+        # each level's spare cells, with master, place and state, for a later change
+        for level in levels:
+            layout = Path(level["views"]) / "6_final.def"
+            try:
+                cells = spare_list.spares(*spare_list.read_def(layout))
+            except spare_list.DefError as error:
+                raise HandoffError(str(error))
+            if not cells:
+                raise HandoffError(f"{relative(layout)} has no spare cells")
+            target = staging / level["name"] / "spare_cells.tsv"
+            with open(target, "w") as out:
+                out.write("instance\tmaster\tkind\tisland\tx_um\ty_um\torient\tstate\tclock_root\n")
+                for name, master, kind, island, x, y, orient, state, clock in cells:
+                    out.write(f"{name}\t{master}\t{kind}\t{island}\t{x:.3f}\t{y:.3f}\t{orient}\t{state}\t{clock}\n")
+            rows.append((f"{level['name']}/spare_cells.tsv", target.stat().st_size, file_hash(target),
+                         f"scripts/spare_list.py from {relative(layout)}"))
+
         for level in levels:
             for name, source in (("timing/sdc_check.txt", "scripts/handoff.py from the SDC sessions"),
                                  ("summary.txt", f"scripts/handoff.py from {relative(level['signoff'])}")):
