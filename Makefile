@@ -276,7 +276,7 @@ TILE_RNE_ENV := OUT_DIR=$(CURDIR)/$(TILE_RNE) DESIGN=bcu_tile THREADS=$(THREADS)
 .PHONY: eco-tile-rne final-tile-rne views-tile-rne
 
 eco-tile-rne: final-tile synth-tile-rne
-	$(call stage,$(TILE_RNE)/6_final.odb,build/bcu_tile/6_final.odb $(TILE_RNE)/1_synth.v constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/scan.tcl $(LIB)/taps.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/eco.tcl,$(TILE_RNE)/logs/6_eco.log,$(TILE_RNE_ENV) $(OPENROAD) flow/bcu_tile/eco.tcl)
+	$(call stage,$(TILE_RNE)/6_final.odb,build/bcu_tile/6_final.odb $(TILE_RNE)/1_synth.v constraints/bcu_tile_func.sdc $(BACKEND_SCRIPTS) $(LIB)/scan.tcl $(LIB)/taps.tcl $(LIB)/spares.tcl flow/bcu_tile/setup.tcl flow/bcu_tile/eco.tcl,$(TILE_RNE)/logs/6_eco.log,$(TILE_RNE_ENV) $(OPENROAD) flow/bcu_tile/eco.tcl)
 
 final-tile-rne: eco-tile-rne
 	$(call stage,$(TILE_RNE)/6_final.gds,$(TILE_RNE)/6_final.odb $(LIB)/gds.py,$(TILE_RNE)/logs/6_final_gds.log,$(GDS) bcu_tile $(TILE_RNE)/6_final.def $(TILE_RNE)/6_final.gds --lef $(KIT_LEFS) --gds $(KIT_GDS) --picture $(TILE_RNE)/reports/6_final.png)

@@ -51,7 +51,7 @@ load_ff = 5.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps each plain flop for a scan flop at the floorplan and stitches the chains after global placement, and the ECO stitches its new scan flops into the same chains"
+reason = "the flow swaps each plain flop for a scan flop at the floorplan and stitches the chains after global placement, spare flops included, and the change keeps every chain as it is"
 
 # power over the sustained stream of the workload run, from its first input beat to its last result
 [power]
@@ -69,29 +69,20 @@ what = "unread_input"
 names = ["in_data[28]", "in_data[29]", "in_data[30]", "in_data[31]"]
 reason = "input residues are canonical 28-bit values; bits 31:28 of the word are ignored"
 
-# the revision is an ECO on the routed base tile
+# the revision is a metal-only change of the routed base tile, made on its spare cells
 [frozen]
 start = "build/bcu_tile/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "u_control/round$*",
-  "swap_history*",
-  "start_value_0*",
-  "u_lane_0/_2057__2469", "u_lane_0/_2071__2477", "u_lane_0/_2076__2478", "u_lane_0/_2082__2479",
-  "u_lane_0/_2086__2480", "u_lane_0/_2092__2474", "u_lane_0/_2095__2473", "u_lane_0/_2100__2475",
-  "u_lane_0/_2104__2476", "u_lane_0/_2121__2470", "u_lane_0/_2123__2472", "u_lane_0/_2126__2471",
-  "u_lane_0/_2145__2493", "u_lane_0/_2150__2494", "u_lane_0/_2152__2492", "u_lane_0/_2157__2491",
-  "u_lane_0/_2162__2495", "u_lane_0/_2166__2496", "u_lane_0/_2171__2490", "u_lane_0/_2175__2489",
-  "u_lane_0/_2182__2486", "u_lane_0/_2184__2485", "u_lane_0/_2188__2488", "u_lane_0/_2192__2487",
-  "u_lane_0/_2198__2481", "u_lane_0/_2203__2482", "u_lane_0/_2208__2483", "u_lane_0/_2212__2484"
-]
-reason = "The 32 new flops of the revision join existing leaves of the gated clock. The tie cells that held bits 27:0 of lane 0's start value at zero are removed, because the start register now drives those pins."
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+# the layers that the change leaves as in the base: the wires, vias and fill on them
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = []
+reason = "The round-to-nearest change is wired to spare cells that the base already holds, and its flops are spare flops on the gated clock's leaves, so every cell, clock sink and scan chain stays as in the base."
 
-# at most 200 cells of the tile may be added, removed, resized or moved
+# no cell of the tile may be added, removed, resized or moved
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 200
+max = 0
 
 # the change routes only its own nets and those that the router rips up beside them,
 # with the clock nets untouched

@@ -28,12 +28,14 @@ report = "$tile_report"
 # the start is the base's routed DEF, written by the same final stage.
 [frozen]
 start = "build/bcu_top/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+# the top's own wires, vias and fill, on every layer
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = []
 reason = "The round-to-nearest change lies inside the tiles, whose abstract and pins are those of the base, so the top keeps every cell, pin and wire."
 
-# at most 200 cells added, removed, resized or moved, as for each tile
+# no cell added, removed, resized or moved, as in each tile
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 200
+max = 0

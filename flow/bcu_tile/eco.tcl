@@ -1,524 +1,39 @@
+# the change is reported at the typical corner too
+if {![info exists ::env(CORNERS)]} {
+  set ::env(CORNERS) "SS TT FF"
+}
 source [file join [file dirname [info script]] .. lib open.tcl]
 source $repo/flow/lib/report.tcl
 source $repo/flow/lib/timing.tcl
 source $repo/flow/lib/scan.tcl
 source $repo/flow/lib/taps.tcl
+source $repo/flow/lib/spares.tcl
 set ::clock_tree_built 1
 set base_db [expr {[info exists ::env(BASE_DB)] ? $::env(BASE_DB) : "$repo/build/$design/6_final.odb"}]
 open_stage $base_db
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# fill, taps and macros are not counted
-proc counted {inst} {
-  set type [[$inst getMaster] getType]
-  return [expr {$type ni {CORE_SPACER CORE_WELLTAP} && ![[$inst getMaster] isBlock]}]
-}
-
+# the routed base, before any change: every instance, fill included, and each net's pins
 proc place_key {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
-
-# the routed base, before any change
 set base_insts [dict create]
 foreach inst [$block getInsts] {
-  if {[counted $inst]} {
-    dict set base_insts [$inst getName] [place_key $inst]
-  }
+  dict set base_insts [$inst getName] [place_key $inst]
 }
 proc pin_ids {net} {
   return [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
-}
-proc changed_net {net} {
-  global base_nets base_insts
-  set name [$net getName]
-  if {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [pin_ids $net]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $base_insts [$inst getName]] && [dict get $base_insts [$inst getName]] ne [place_key $inst]} {
-      return 1
-    }
-  }
-  return 0
 }
 set base_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   dict set base_nets [$net getName] [pin_ids $net]
 }
-
-# Scan chains from scan_in to scan_out, through the repair buffers on the way. Each
-# flop's QN carries the chain on, so every flop inverts it.
-proc chain_step {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend found [$bterm getName]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [$iterm getInst]
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  if {[llength $found] != 1} {
-    error "eco: a scan chain forks or ends at [$net getName]"
-  }
-  return [lindex $found 0]
-}
-
-proc chains {} {
-  set block [ord::get_db_block]
-  set chains {}
-  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set flops {}
-    while {1} {
-      set next [chain_step $net]
-      if {[string match scan_out* $next]} break
-      lappend flops $next
-      set net [[$next findITerm QN] getNet]
-    }
-    if {$next ne "scan_out\[$chain\]"} {
-      error "eco: scan chain $chain leaves at $next"
-    }
-    lappend chains $flops
-  }
-  return $chains
-}
-set base_chains [chains]
-
-# DB names escape the brackets of a flattened register name
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-# the revision's synthesized flops, with their flat names, and the cells of lane 0 that
-# read its start value
-set new_flops [dict create]
-set start_pins [dict create]
-set synth [open $build/1_synth.v]
-set prefix ""
-set cell ""
-while {[gets $synth line] >= 0} {
-  if {[regexp {^module (\S+)} $line -> module]} {
-    set prefix [expr {[regexp {\$bcu_tile\.(\S+)$} $module -> path] ? "[string map {. /} $path]/" : ""}]
-  } elseif {[regexp {^\s+(\w+_ASAP7_75t_\w+)\s+(\S+)\s+\($} $line -> master name]} {
-    set cell $prefix[string trimleft $name \\]
-    if {[string match DFFHQN* $master]} {
-      set register [lindex [split $cell $] 0]
-      if {[$block findInst [db_name $cell]] eq "NULL"} {
-        dict set new_flops $register $cell
-      }
-    }
-  } elseif {$prefix eq "u_lane_0/" && [regexp {^\s+\.(\w+)\(start_value\[(\d+)\]\)} $line -> pin bit] && $bit < 28} {
-    dict lappend start_pins $bit [list $cell $pin]
-  }
-}
-close $synth
-if {[dict size $start_pins] != 28} {
-  error "eco: lane 0 reads [dict size $start_pins] start value bits, expected 28"
-}
-foreach register [concat u_control/round [lmap bit {1 2 3} {format {swap_history[%d]} $bit}] \
-  [lmap bit [dict keys $start_pins] {format {start_value_0[%d]} $bit}]] {
-  if {![dict exists $new_flops $register]} {
-    error "eco: the revision's synthesis has no new register $register"
-  }
-}
-
-# existing registers by name, and their outputs
-set register_cells [dict create]
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set register_cells [lindex [split [string map {\\ ""} [$inst getName]] $] 0] $inst
-  }
-}
-proc register {name} {
-  if {![dict exists $::register_cells $name]} {
-    error "eco: no register $name"
-  }
-  return [dict get $::register_cells $name]
-}
-
-proc inverted {name} {
-  return [[[register $name] findITerm QN] getNet]
-}
-
-set vt L
-set new_cells {}
-proc new_cell {name master pins} {
-  global block vt new_cells
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${master}_ASAP7_75t_$vt] $name]
-  dict for {pin net} $pins {
-    [$inst findITerm $pin] connect $net
-  }
-  lappend new_cells $inst
-  return $inst
-}
-
-# a gate and the net it drives
-proc gate {name master pins} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  new_cell ${name}_gate $master [dict merge $pins [list Y $net]]
-  return $net
-}
-
-# the true value of a net that only has its inverse: an inverter already on it, or a new one
-proc true_value {net name} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
-    }
-  }
-  return [gate $name INVx1 [list A $net]]
-}
-
-proc new_flop {register} {
-  global new_flops
-  set name [dict get $new_flops $register]
-  set output [odb::dbNet_create [ord::get_db_block] rne_[regsub -all {\W+} [string trimright $register \]] _]_n]
-  new_cell [db_name $name] SDFHx1 [list QN $output]
-  return $output
-}
-
-proc flop_data {register net} {
-  global new_flops
-  [[[ord::get_db_block] findInst [db_name [dict get $new_flops $register]]] findITerm D] connect $net
-}
-
-# a net past the buffers that a port drives alone
-proc port_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm Y] getNet]
-  }
-  return $net
-}
-set reset [port_net bc_reset]
-
-# The bank pins and the fetch's start get their new logic in front of the pin, so that
-# the frozen cells keep their function.
-proc insert_before {iterm name master pins input} {
-  set old [$iterm getNet]
-  $iterm disconnect
-  set net [gate $name $master [dict merge $pins [list $input $old]]]
-  $iterm connect $net
-}
-
-remove_fillers
-
-# each net's guides, as the route stage left them
-set base_guides [dict create]
-foreach net [$block getNets] {
-  dict set base_guides [$net getName] [lmap guide [$net getGuides] {
-    set box [$guide getBox]
-    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm]
-  }]
-}
-
-# ROUND, loaded from bc_data[0] by a configuration command to word 0 while the tile is
-# idle. state[0] is the idle state of the one-hot state register.
-set config [gate rne_config_command NOR3x1 [list A [inverted u_control/command_valid] \
-  B [inverted "u_control/state\[0\]"] C [inverted "u_control/command_code\[1\]"]]]
-set word_zero [gate rne_config_word_zero AND5x1 [list A [inverted "u_control/command_address\[0\]"] \
-  B [inverted "u_control/command_address\[1\]"] C [inverted "u_control/command_address\[2\]"] \
-  D [inverted "u_control/command_address\[3\]"] E [inverted "u_control/command_code\[0\]"]]]
-set round_write_n [gate rne_round_write_n NAND2x1 [list A $config B $word_zero]]
-set round_write [gate rne_round_write INVx1 [list A $round_write_n]]
-set round_n [new_flop u_control/round]
-set round_next_n [gate rne_round_next_n AO22x1 [list A1 $round_write A2 [inverted "u_control/bank_write_data\[0\]"] \
-  B1 $round_write_n B2 $round_n]]
-flop_data u_control/round [gate rne_round_next NOR2x1 [list A $reset B $round_next_n]]
-
-# First issue of each target, one to three cycles on. The swap gets an inverter of its
-# own, since the fetch's is at its slew limit.
-set swap_n [gate rne_target_swap_n INVx1 [list A [$block findNet target_swap]]]
-set history_n {}
-set data [gate rne_swap_history_next_1 NOR2x1 [list A $reset B $swap_n]]
-foreach bit {1 2 3} {
-  set register "swap_history\[$bit\]"
-  lappend history_n [new_flop $register]
-  flop_data $register $data
-  if {$bit < 3} {
-    set data [gate rne_swap_history_next_[expr {$bit + 1}] NOR2x1 [list A $reset B [lindex $history_n end]]]
-  }
-}
-lassign $history_n history_1_n history_2_n history_3_n
-
-# init_j read on lane 0's bank two cycles after the swap while ROUND is set, at word
-# 144 + j with j from the MAC loop's target counter. A bank command (the bank's write
-# enable) and the source load keep their priority over it, as in the RTL, because the
-# proof compares the bank's inputs in every state, reachable or not.
-set bank ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master && [string match [dict get $sram_patterns bank0] [string map {\\ ""} [$inst getName]]]} {
-    set bank $inst
-  }
-}
-if {$bank eq ""} {
-  error "eco: no lane 0 bank"
-}
-set init_read [gate rne_init_read NOR3x1 [list A [inverted u_control/running] B $round_n C $history_2_n]]
-set init_blocked [gate rne_init_blocked NAND2x1 [list A $init_read B [inverted u_control/load_read]]]
-set init_select [gate rne_init_select NOR2x1 [list A $init_blocked B [[$bank findITerm we_in] getNet]]]
-set init_select_n [gate rne_init_select_n INVx1 [list A $init_select]]
-set target_n [lmap bit {0 1 2 3 4 5} {inverted "u_mac_control/target\[$bit\]"}]
-set init_address {}
-foreach bit {0 1 2 3} {
-  lappend init_address [true_value [lindex $target_n $bit] rne_target_$bit]
-}
-lappend init_address [lindex $target_n 4]
-lappend init_address [gate rne_init_address_5 XOR2x1 [list A [lindex $target_n 4] B [lindex $target_n 5]]]
-lappend init_address [gate rne_init_address_6 NOR2x1 [list A [lindex $target_n 4] B [lindex $target_n 5]]]
-foreach bit {0 1 2 3 4 5 6} {
-  insert_before [$bank findITerm "addr_in\[$bit\]"] rne_bank_address_$bit AO22x1 \
-    [list A1 $init_select A2 [lindex $init_address $bit] B1 $init_select_n] B2
-}
-insert_before [$bank findITerm "addr_in\[7\]"] rne_bank_address_7 OR2x2 [list A $init_select] B
-insert_before [$bank findITerm ce_in] rne_bank_enable OR2x2 [list A $init_select] B
-
-# the next target's prefetch waits out the cycle after the swap, which leaves the bank
-# free for the init_j read
-set active [register "u_fetch/read_valid_1"]
-insert_before [$active findITerm D] rne_fetch_start OA21x2 \
-  [list A1 [true_value [[$active findITerm QN] getNet] rne_fetch_active] A2 $history_1_n] B
-
-# Start register, loaded three cycles after each first issue with init_j, or with zero
-# while ROUND is clear. Its true value, from an inverter on each QN, replaces the tie
-# cells on lane 0's start value. A flop that stored the inverted value would save the
-# inverters, but equivalence is proved register by register, and 85 registers' next
-# states then differed from the synthesized ones. The two terms that all 28 bits share
-# are buffered (442 ps of slew unbuffered).
-set load_init [gate rne_start_load_init BUFx4f [list A [gate rne_start_load_init_n NOR2x1 \
-  [list A $history_3_n B $round_n]]]]
-set hold_value [gate rne_start_hold BUFx4f [list A $history_3_n]]
-set removed_ties {}
-set anchors [dict create]
-foreach bit [lsort -integer [dict keys $start_pins]] {
-  set register "start_value_0\[$bit\]"
-  set read_data [[$bank findITerm "rd_out\[$bit\]"] getNet]
-  set value [gate rne_start_value_$bit INVx1 [list A [new_flop $register]]]
-  flop_data $register [gate rne_start_next_$bit AO22x1 [list A1 $load_init A2 $read_data B1 $hold_value B2 $value]]
-
-  # the bit's flop, inverter and AO22 go among lane 0's weight registers, which read the
-  # same bank word, so the read data gain only a short branch
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$read_data getITerms] {
-    if {[string match u_lane_0/* [[$iterm getInst] getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-  }
-  if {!$count} {
-    error "eco: lane 0 does not read bank bit $bit"
-  }
-  foreach inst [lrange $new_cells end-2 end] {
-    dict set anchors $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  }
-  foreach pin [dict get $start_pins $bit] {
-    lassign $pin cell name
-    set iterm [[$block findInst [db_name $cell]] findITerm $name]
-    set tie_net [$iterm getNet]
-    set tie [[$tie_net getFirstOutput] getInst]
-    if {![string match TIELO* [[$tie getMaster] getName]]} {
-      error "eco: $cell/$name is not tied low"
-    }
-    $iterm disconnect
-    $iterm connect $value
-    lappend removed_ties [$tie getName]
-    remove_idle_tie $tie_net
-  }
-}
-puts "eco: [llength $new_cells] cells added, [llength $removed_ties] tie cells removed"
-
-# Every other new cell starts at the mean of the pins on its nets, the new cells among
-# them moved in turn until they settle. Nets with more than 12 pins of the base (reset,
-# bank read data) would pull every cell to one place, so they are left out.
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
-set core [$block getCoreArea]
-set spots $anchors
-foreach inst $new_cells {
-  if {![dict exists $spots $inst]} {
-    dict set spots $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-  }
-}
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_cells {
-    if {[dict exists $anchors $inst]} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set base_pins 0
-      foreach other [$net getITerms] {
-        if {![dict exists $spots [$other getInst]]} {
-          incr base_pins
-        }
-      }
-      if {$base_pins > 12} continue
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {$cell eq $inst} continue
-        if {[dict exists $spots $cell]} {
-          lassign [dict get $spots $cell] x y
-        } else {
-          lassign [pin_xy $other] x y
-        }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-    if {$count} {
-      dict set spots $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-  }
-}
-dict for {inst spot} $spots {
-  lassign $spot x y
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setOrient R0
-  $inst setPlacementStatus PLACED
-}
-
-# Every start cell is locked while the new cells are legalized, and any that the
-# placer moves all the same is counted.
-proc legalize {} {
-  global block base_insts
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-}
-legalize
-
-# Each new flop takes the clock leaf and the scan enable of the nearest flop on the gated
-# clock, one new flop to a leaf, so that no leaf grows past the largest of the base.
-proc distance {a b} {
-  lassign [$a getLocation] a_x a_y
-  lassign [$b getLocation] b_x b_y
-  return [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
-}
-set gated_nets [tree_nets [$block findNet gated_clk]]
-set neighbours {}
-foreach inst [scan_flops] {
-  if {[dict exists $base_insts [$inst getName]] && [[$inst findITerm CLK] getNet] in $gated_nets} {
-    lappend neighbours $inst
-  }
-}
-set flops {}
-foreach inst [scan_flops] {
-  if {![dict exists $base_insts [$inst getName]]} {
-    lappend flops $inst
-  }
-}
-set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
-set leaves {}
-foreach inst $flops {
-  set ranked [lsort -integer -index 0 [lmap other $neighbours {list [distance $inst $other] $other}]]
-  foreach entry $ranked {
-    set neighbour [lindex $entry 1]
-    set leaf [[$neighbour findITerm CLK] getNet]
-    if {$leaf ni $leaves} break
-  }
-  lappend leaves $leaf
-  [$inst findITerm CLK] connect $leaf
-  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-}
-
-# The new flops are shared out evenly between the chains, each after the flop of its
-# chain that lies nearest, taking the closest pairs first, so the chains stay within one
-# flop of each other. A chain's last flop is passed over, which keeps its port as it is.
-# A flop whose output drives more than three loads or has less than 200 ps of setup slack
-# without wires is passed over too, since the new scan input adds its wire to that net
-# (on the first 1.1 base, value_1[46] of the reducer lost 22 ps of the tile's setup so).
-set quota [expr {([llength $flops] + [llength $base_chains] - 1) / [llength $base_chains]}]
-set spare [dict create]
-foreach members $base_chains {
-  foreach inst [lrange $members 0 end-1] {
-    set output [$inst findITerm QN]
-    set slack [get_property [get_pins [$output getName]] slack_max]
-    if {[llength [[$output getNet] getITerms]] <= 4 && [string is double -strict $slack] && $slack > 200} {
-      dict set spare $inst 1
-    }
-  }
-}
-puts "eco: [dict size $spare] flops with spare output slack and load"
-set pairs {}
-foreach inst $flops {
-  set chain 0
-  foreach members $base_chains {
-    set candidates {}
-    foreach other [lrange $members 0 end-1] {
-      if {[dict exists $spare $other]} {
-        lappend candidates $other
-      }
-    }
-    set ranked [lsort -integer -index 0 [lmap other $candidates {list [distance $inst $other] $other}]]
-    lappend pairs [list {*}[lindex $ranked 0] $inst $chain]
-    incr chain
-  }
-}
-set taken [dict create]
-set placed_in [dict create]
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair length previous inst chain
-  if {[dict exists $placed_in $inst] || [dict exists $taken $chain] && [dict get $taken $chain] >= $quota} continue
-  dict incr taken $chain
-  dict set placed_in $inst $chain
-  set scan_input [[chain_step [[$previous findITerm QN] getNet]] findITerm SI]
-  [$inst findITerm SI] connect [$scan_input getNet]
-  $scan_input disconnect
-  $scan_input connect [[$inst findITerm QN] getNet]
-  puts "eco: [$inst getName] on [[[$inst findITerm CLK] getNet] getName], chain $chain after [$previous getName]"
-}
-global_connect
-set base_lengths [lmap members $base_chains {llength $members}]
-set eco_lengths [lmap members [chains] {llength $members}]
-puts "eco: scan chains of $base_lengths flops now have $eco_lengths"
-if {[tcl::mathfunc::max {*}$eco_lengths] - [tcl::mathfunc::min {*}$eco_lengths] > 1} {
-  error "eco: scan chains out of balance"
+proc changed_net {net} {
+  global base_nets
+  set name [$net getName]
+  return [expr {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [pin_ids $net]}]
 }
 
 # a wire as the steps of its paths, and a wire of either type from them
@@ -581,43 +96,500 @@ proc set_wire_type {net type} {
   make_wire $net $type $ops
 }
 
-# The whole tile is routed globally afresh for the timing of the change and its repair, as
-# in the route stage, with the wires of the base put aside until the detailed route.
+# each net's wires and guides, as the route stage left them
 set base_wires [dict create]
+set base_guides [dict create]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  dict set base_wires [$net getName] [wire_ops $net]
-  odb::dbWire_destroy [$net getWire]
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    dict set base_wires [$net getName] [wire_ops $net]
+  }
+  dict set base_guides [$net getName] [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]
+  }]
+}
+
+# Scan chains from scan_in to scan_out, through the repair buffers on the way. Each
+# flop's QN carries the chain on, so every flop inverts it.
+proc chain_step {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [$iterm getInst]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && ![string match spare_* [[$iterm getInst] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: a scan chain forks or ends at [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+proc chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+      set next [chain_step $net]
+      if {[string match scan_out* $next]} break
+      lappend flops [$next getName]
+      set net [[$next findITerm QN] getNet]
+    }
+    if {$next ne "scan_out\[$chain\]"} {
+      error "eco: scan chain $chain leaves at $next"
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+set base_chains [chains]
+
+# the revision's new registers and the cells of lane 0 that read its start value, from
+# its synthesis
+set new_registers [dict create]
+set start_pins [dict create]
+set synth [open $build/1_synth.v]
+set prefix ""
+set cell ""
+while {[gets $synth line] >= 0} {
+  if {[regexp {^module (\S+)} $line -> module]} {
+    set prefix [expr {[regexp {\$bcu_tile\.(\S+)$} $module -> path] ? "[string map {. /} $path]/" : ""}]
+  } elseif {[regexp {^\s+(\w+_ASAP7_75t_\w+)\s+(\S+)\s+\($} $line -> master name]} {
+    set cell $prefix[string trimleft $name \\]
+    if {[string match DFFHQN* $master]} {
+      dict set new_registers [lindex [split $cell $] 0] 1
+    }
+  } elseif {$prefix eq "u_lane_0/" && [regexp {^\s+\.(\w+)\(start_value\[(\d+)\]\)} $line -> pin bit] && $bit < 28} {
+    dict lappend start_pins $bit [list $cell $pin]
+  }
+}
+close $synth
+if {[dict size $start_pins] != 28} {
+  error "eco: lane 0 reads [dict size $start_pins] start value bits, expected 28"
+}
+foreach register [concat u_control/round [lmap bit {1 2 3} {format {swap_history[%d]} $bit}] \
+  [lmap bit [dict keys $start_pins] {format {start_value_0[%d]} $bit}]] {
+  if {![dict exists $new_registers $register]} {
+    error "eco: the revision's synthesis has no new register $register"
+  }
+}
+
+# DB names escape the brackets of a flattened register name
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# existing registers by name, and their outputs
+set register_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    dict set register_cells [lindex [split [string map {\\ ""} [$inst getName]] $] 0] $inst
+  }
+}
+proc register {name} {
+  if {![dict exists $::register_cells $name]} {
+    error "eco: no register $name"
+  }
+  return [dict get $::register_cells $name]
+}
+
+proc inverted {name} {
+  return [[[register $name] findITerm QN] getNet]
+}
+
+# Free spare cells by kind: gates whose output is open and flops whose D is still on the
+# island's tie. A flop serves only a register of its own clock, and every register of
+# the change is on the gated clock.
+set gated_nets [tree_nets [$block findNet gated_clk]]
+set spares [dict map {kind master} $spare_kit {list}]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_.+_([a-z]+[0-9]*)_[0-9]+$} [$inst getName] -> kind] || ![dict exists $spare_kit $kind]} continue
+  if {$kind eq "flop"} {
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || ![string match spare_*_low [$data getName]]} continue
+    if {[[$inst findITerm CLK] getNet] ni $gated_nets} continue
+  } elseif {[[$inst findITerm Y] getNet] ne "NULL"} continue
+  dict lappend spares $kind $inst
+}
+set free_count [dict map {kind insts} $spares {llength $insts}]
+puts "eco: free spare cells [lsort -stride 2 $free_count]"
+
+# The change as gates on spare kinds. A signal is a net of the base or the name of a
+# gate, whose output it is; a flop's output is its QN. Base pins that the change moves
+# to a signal of its own are kept in retarget.
+set gates [dict create]
+set order {}
+set retarget {}
+proc gate {name kind inputs} {
+  dict set ::gates $name [list $kind $inputs]
+  lappend ::order $name
+  return $name
+}
+proc flop {name register data} {
+  dict set ::gates $name [list flop [list D $data] $register]
+  lappend ::order $name
+  return $name
+}
+proc move_pin {iterm signal} {
+  lappend ::retarget $iterm $signal
+}
+
+# the true value of a net that only has its inverse: an inverter already on it, or a spare
+proc true_value {net name} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return [gate $name inv [list A $net]]
+}
+
+# a net past the buffers that a port drives alone
+proc port_net {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+set reset [port_net bc_reset]
+
+# The bank pins and the fetch's start get their new logic in front of the pin, so that
+# the frozen cells keep their function.
+proc insert_before {iterm name kind inputs input} {
+  move_pin $iterm [gate $name $kind [dict merge $inputs [list $input [$iterm getNet]]]]
+}
+
+# ROUND, loaded from bc_data[0] by a configuration command to word 0 while the tile is
+# idle. state[0] is the idle state of the one-hot state register.
+gate config_idle_n or2 [list A [inverted u_control/command_valid] B [inverted "u_control/state\[0\]"]]
+gate config_command nor2 [list A config_idle_n B [inverted "u_control/command_code\[1\]"]]
+gate word_zero_low and2 [list A [inverted "u_control/command_address\[0\]"] B [inverted "u_control/command_address\[1\]"]]
+gate word_zero_high and2 [list A [inverted "u_control/command_address\[2\]"] B [inverted "u_control/command_address\[3\]"]]
+gate word_zero_address and2 {A word_zero_low B word_zero_high}
+gate word_zero and2 [list A word_zero_address B [inverted "u_control/command_code\[0\]"]]
+gate round_write_n nand2 {A config_command B word_zero}
+gate round_write inv {A round_write_n}
+gate round_next_n ao22 [list A1 round_write A2 [inverted "u_control/bank_write_data\[0\]"] B1 round_write_n B2 round_n]
+gate round_next nor2 [list A $reset B round_next_n]
+flop round_n u_control/round round_next
+
+# First issue of each target, one to three cycles on. The swap gets an inverter of its
+# own, since the fetch's is at its slew limit.
+gate target_swap_n inv [list A [$block findNet target_swap]]
+gate swap_history_next_1 nor2 [list A $reset B target_swap_n]
+flop swap_history_1_n "swap_history\[1\]" swap_history_next_1
+gate swap_history_next_2 nor2 [list A $reset B swap_history_1_n]
+flop swap_history_2_n "swap_history\[2\]" swap_history_next_2
+gate swap_history_next_3 nor2 [list A $reset B swap_history_2_n]
+flop swap_history_3_n "swap_history\[3\]" swap_history_next_3
+
+# init_j read on lane 0's bank two cycles after the swap while ROUND is set, at word
+# 144 + j with j from the MAC loop's target counter. A bank command (the bank's write
+# enable) and the source load keep their priority over it, as in the RTL, because the
+# proof compares the bank's inputs in every state, reachable or not.
+set bank ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master && [string match [dict get $sram_patterns bank0] [string map {\\ ""} [$inst getName]]]} {
+    set bank $inst
+  }
+}
+if {$bank eq ""} {
+  error "eco: no lane 0 bank"
+}
+gate init_idle_n or2 [list A [inverted u_control/running] B round_n]
+gate init_read nor2 {A init_idle_n B swap_history_2_n}
+gate init_blocked nand2 [list A init_read B [inverted u_control/load_read]]
+gate init_select nor2 [list A init_blocked B [[$bank findITerm we_in] getNet]]
+gate init_select_n inv {A init_select}
+set target_n [lmap bit {0 1 2 3 4 5} {inverted "u_mac_control/target\[$bit\]"}]
+set init_address {}
+foreach bit {0 1 2 3} {
+  lappend init_address [true_value [lindex $target_n $bit] target_$bit]
+}
+lappend init_address [lindex $target_n 4]
+lappend init_address [gate init_address_5 xor2 [list A [lindex $target_n 4] B [lindex $target_n 5]]]
+lappend init_address [gate init_address_6 nor2 [list A [lindex $target_n 4] B [lindex $target_n 5]]]
+foreach bit {0 1 2 3 4 5 6} {
+  insert_before [$bank findITerm "addr_in\[$bit\]"] bank_address_$bit ao22 \
+    [list A1 init_select A2 [lindex $init_address $bit] B1 init_select_n] B2
+}
+insert_before [$bank findITerm "addr_in\[7\]"] bank_address_7 or2 {A init_select} B
+insert_before [$bank findITerm ce_in] bank_enable or2 {A init_select} B
+
+# the next target's prefetch waits out the cycle after the swap, which leaves the bank
+# free for the init_j read
+set active [register "u_fetch/read_valid_1"]
+insert_before [$active findITerm D] fetch_start oa21 \
+  [list A1 [true_value [[$active findITerm QN] getNet] fetch_active] A2 swap_history_1_n] B
+
+# Start register, loaded three cycles after each first issue with init_j, or with zero
+# while ROUND is clear. Its true value, from an inverter on each QN, replaces the tie
+# cells on lane 0's start value. A flop that stored the inverted value would save the
+# inverters, but equivalence is proved register by register, and 85 registers' next
+# states then differed from the synthesized ones. The two terms that all 28 bits share
+# are buffered (442 ps of slew unbuffered).
+gate start_load_init nor2 {A swap_history_3_n B round_n}
+gate start_load_init_buffer buf4 {A start_load_init}
+gate start_hold buf4 {A swap_history_3_n}
+foreach bit [lsort -integer [dict keys $start_pins]] {
+  gate start_next_$bit ao22 [list A1 start_load_init_buffer A2 [[$bank findITerm "rd_out\[$bit\]"] getNet] \
+    B1 start_hold B2 start_value_$bit]
+  flop start_value_${bit}_n "start_value_0\[$bit\]" start_next_$bit
+  gate start_value_$bit inv [list A start_value_${bit}_n]
+  foreach pin [dict get $start_pins $bit] {
+    lassign $pin cell name
+    set iterm [[$block findInst [db_name $cell]] findITerm $name]
+    set tie [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match TIELO* [[$tie getMaster] getName]]} {
+      error "eco: $cell/$name is not tied low"
+    }
+    move_pin $iterm start_value_$bit
+  }
+}
+set kind_needs [dict create]
+foreach name $order {
+  dict incr kind_needs [lindex [dict get $gates $name] 0]
+}
+puts "eco: [llength $order] gates, [lsort -stride 2 $kind_needs]"
+dict for {kind count} $kind_needs {
+  if {[llength [dict get $spares $kind]] < $count} {
+    error "eco: the change needs $count spare $kind cells"
+  }
+}
+
+# The bounding box of every signal's pins apart from the gates of the change: the base
+# pins of a net, and the base pins that a gate's output takes over.
+proc grow {box x y} {
+  if {$box eq ""} {
+    return [list $x $y $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+set base_boxes [dict create]
+foreach {iterm signal} $retarget {
+  lassign [$iterm getAvgXY] found x y
+  dict set base_boxes $signal [grow [expr {[dict exists $base_boxes $signal] ? [dict get $base_boxes $signal] : ""}] $x $y]
+}
+set readers [dict create]
+foreach name $order {
+  foreach signal [dict values [lindex [dict get $gates $name] 1]] {
+    dict lappend readers $signal $name
+    if {![dict exists $gates $signal] && ![dict exists $base_boxes $signal]} {
+      set box ""
+      foreach iterm [$signal getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set box [grow $box $x $y]
+      }
+      dict set base_boxes $signal $box
+    }
+  }
+}
+
+# Each gate takes the free spare of its kind that adds the least to the bounding boxes of
+# the signals it connects, ties going to the spare nearest its inputs. A branch on a net
+# of the base counts twice, since it slows the base's own paths: it keeps the start
+# register beside bank 0's read data rather than beside the select gates. Every gate takes
+# the best spare in turn, first with the gates chosen before it and then with all of
+# them, until none can find a better one.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc signal_distance {signal name x y} {
+  global gates readers base_boxes chosen
+  set box [expr {[dict exists $base_boxes $signal] ? [dict get $base_boxes $signal] : ""}]
+  set others [expr {[dict exists $readers $signal] ? [dict get $readers $signal] : {}}]
+  if {[dict exists $gates $signal]} {
+    lappend others $signal
+  }
+  foreach other $others {
+    if {$other ne $name && [dict exists $chosen $other]} {
+      set box [grow $box {*}[dict get $chosen $other centre]]
+    }
+  }
+  if {$box eq ""} {
+    return 0
+  }
+  lassign $box x0 y0 x1 y1
+  return [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+}
+proc spare_cost {name inst} {
+  lassign [centre $inst] x y
+  set inputs 0
+  foreach signal [dict values [lindex [dict get $::gates $name] 1]] {
+    set weight [expr {[dict exists $::gates $signal] ? 1 : 2}]
+    incr inputs [expr {$weight * [signal_distance $signal $name $x $y]}]
+  }
+  return [list [expr {$inputs + [signal_distance $name $name $x $y]}] $inputs]
+}
+proc choose_spare {name} {
+  global gates spares taken chosen
+  set kind [lindex [dict get $gates $name] 0]
+  set best ""
+  set best_cost ""
+  foreach inst [dict get $spares $kind] {
+    if {[dict exists $taken $inst] && [dict get $taken $inst] ne $name} continue
+    set cost [spare_cost $name $inst]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] ||
+        ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+proc take_spare {name inst} {
+  global taken chosen
+  if {[dict exists $chosen $name]} {
+    dict unset taken [dict get $chosen $name inst]
+  }
+  dict set taken $inst $name
+  dict set chosen $name [dict create inst $inst centre [centre $inst]]
+}
+set taken [dict create]
+set chosen [dict create]
+foreach name $order {
+  take_spare $name [choose_spare $name]
+}
+for {set round 1} {$round <= 20} {incr round} {
+  set moves 0
+  foreach name $order {
+    set current [dict get $chosen $name inst]
+    set best [choose_spare $name]
+    if {$best ne $current && [lindex [spare_cost $name $best] 0] < [lindex [spare_cost $name $current] 0]} {
+      take_spare $name $best
+      incr moves
+    }
+  }
+  puts "eco: spare choice, round $round, $moves gates moved"
+  if {$moves == 0} break
+}
+
+# Gates and the tie are dont_touch in the base, which also bars reconnecting them
+# (ODB-0370), so each spare loses it as it is taken.
+set signal_nets [dict create]
+set used {}
+foreach name $order {
+  set inst [dict get $chosen $name inst]
+  $inst setDoNotTouch 0
+  lappend used $inst
+  if {[lindex [dict get $gates $name] 0] eq "flop"} {
+    dict set signal_nets $name [[$inst findITerm QN] getNet]
+  } else {
+    set net [odb::dbNet_create $block rne_$name]
+    [$inst findITerm Y] connect $net
+    dict set signal_nets $name $net
+  }
+}
+proc signal_net {signal} {
+  return [expr {[dict exists $::signal_nets $signal] ? [dict get $::signal_nets $signal] : $signal}]
+}
+foreach name $order {
+  set inst [dict get $chosen $name inst]
+  dict for {pin signal} [lindex [dict get $gates $name] 1] {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect [signal_net $signal]
+  }
+}
+set left {}
+foreach {iterm signal} $retarget {
+  lappend left [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [signal_net $signal]
+}
+
+# The tie cells of the start value stay in place without loads. Their nets are taken off
+# until the route is done, since the router stops on a net with its driver alone
+# (DRT-0222), and are put back after it with the tie alone on each, no wire: a cell
+# with no pin on a net drops out of the netlist, and the frozen check counts it removed.
+set idle_ties {}
+foreach net [lsort -unique $left] {
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set output [lindex [$net getITerms] 0]
+    lappend idle_ties [list $output [$net getName]]
+    $output disconnect
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $idle_ties] tie cells left without loads"
+foreach name $order {
+  set inst [dict get $chosen $name inst]
+  lassign [dict get $gates $name] kind inputs register
+  puts "eco: $name [expr {$register ne "" ? "($register) " : ""}]on [$inst getName]"
+}
+
+# the chains keep every flop in its place, the spare flops that the change took included
+if {[chains] ne $base_chains} {
+  error "eco: the scan chains differ from the base"
+}
+puts "eco: scan chains of [lmap members $base_chains {llength $members}] flops, as in the base"
+
+# The whole tile is routed globally afresh for the timing of the change, as in the route
+# stage, with the wires of the base put aside until the detailed route.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/6_eco_congestion.rpt
+estimate_parasitics -global_routing
 
-# Worst slack of the paths through the new cells. The timer takes the escaped brackets
-# of a register name as a pattern, so each bracket is matched by a wildcard.
-proc eco_slack {delay} {
-  global new_cells
+# Paths of the change: through the outputs of the spares that it took. The timer takes
+# the escaped brackets of a name as a pattern, so each bracket is matched by a wildcard.
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\[ ? \\] ?} [$iterm getName]]]
+}
+proc eco_outputs {} {
   set outputs {}
-  set scan_inputs {}
-  foreach inst $new_cells {
+  foreach inst $::used {
     foreach iterm [$inst getITerms] {
-      set pin [get_pins [string map {\\[ ? \\] ?} [$iterm getName]]]
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend outputs {*}$pin
-      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend scan_inputs {*}$pin
+        lappend outputs {*}[sta_pin $iterm]
       }
     }
   }
-  # a search frees the paths of the one before, so each is read at once
-  set slack 1e30
-  foreach {option pins} [list -through $outputs -to $scan_inputs] {
-    set paths [find_timing_paths $option $pins -path_delay $delay -sort_by_slack -group_path_count 1]
-    if {[llength $paths]} {
-      set slack [expr {min($slack, [get_property [lindex $paths 0] slack])}]
-    }
-  }
-  return $slack
+  return $outputs
+}
+proc eco_paths {delay count args} {
+  return [find_timing_paths -through [eco_outputs] -path_delay $delay -sort_by_slack -group_path_count $count {*}$args]
+}
+proc eco_slack {delay args} {
+  set paths [eco_paths $delay 1 {*}$args]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e30}]
 }
 
 # slew and capacitance over their limits on the nets that the change made or loaded
@@ -631,9 +603,9 @@ proc eco_electrical {} {
       }
     }
   }
-  utl::teeStringBegin
+  utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -violators
-  set report [utl::teeStringEnd]
+  set report [utl::redirectStringEnd]
   set count 0
   foreach line [split $report "\n"] {
     if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin] && [dict exists $pins $pin]} {
@@ -643,97 +615,98 @@ proc eco_electrical {} {
   return $count
 }
 
-# timing of the change on global-route parasitics
-estimate_parasitics -global_routing
 set setup_slack [eco_slack max]
 set hold_slack [eco_slack min]
 set electrical [eco_electrical]
-puts [format "eco: paths through the new cells, setup %.1f ps, hold %.1f ps, %d pins over their slew or capacitance limit" \
+puts [format "eco: paths of the change at global route, setup %.1f ps, hold %.1f ps, %d pins over their slew or capacitance limit" \
   $setup_slack $hold_slack $electrical]
-
-# cells added and start cells moved or resized, against the base
-proc eco_counts {} {
-  global block base_insts
-  set added {}
-  set moved {}
-  set resized {}
-  foreach inst [$block getInsts] {
-    if {![counted $inst]} continue
-    set name [$inst getName]
-    if {![dict exists $base_insts $name]} {
-      lappend added $name
-      continue
-    }
-    lassign [dict get $base_insts $name] master location orient
-    if {$master ne [[$inst getMaster] getName]} {
-      lappend resized $name
-    }
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-      lappend moved $name
-    }
-  }
-  return [list $added $moved $resized]
+if {$setup_slack < 0 || $electrical > 0} {
+  error "eco: the change misses setup or an electrical limit, which spare cells cannot repair here"
 }
 
-# A repair, if the new paths need one, buffers only the nets of the change and resizes
-# within a cell's footprint, since the base met timing at sign-off and its cells stay
-# where they are. Hold is repaired to a margin: the top's flat timing reads hold inside
-# a tile a few ps worse than the tile alone, and the first ECO, repaired only below
-# zero, left the new scan paths 4.7 ps at sign-off.
+# Hold is repaired with the islands' hold cells, since the change adds no cell: one more
+# hold cell a round in front of the last pin that the change connected on each short
+# path. The margin is that of the 1.1 change, whose first run, repaired only below zero,
+# left the new scan paths 4.7 ps at sign-off, and the top's flat timing reads hold inside
+# a tile a few ps worse than the tile alone.
 set eco_hold_margin 12
-if {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $electrical > 0} {
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && ![changed_net $net]} {
-      lappend held $net
+set eco_pins [dict create]
+foreach inst $used {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+      dict set eco_pins [get_full_name [sta_pin $iterm]] $iterm
     }
   }
-  foreach object $held {
-    $object setDoNotTouch 1
+}
+foreach {iterm signal} $retarget {
+  dict set eco_pins [get_full_name [sta_pin $iterm]] $iterm
+}
+set hold_cells 0
+for {set round 1} {$round <= 4} {incr round} {
+  set short [dict create]
+  foreach path [eco_paths min 200 -slack_max $eco_hold_margin -endpoint_path_count 1] {
+    set last ""
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {[dict exists $eco_pins $name]} {
+        set last [dict get $eco_pins $name]
+      }
+    }
+    if {$last ne ""} {
+      dict set short $last 1
+    }
   }
+  if {![dict size $short]} break
   global_route -start_incremental
-  if {$electrical > 0} {
-    repair_design -match_cell_footprint
+  foreach iterm [dict keys $short] {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach inst [dict get $spares hold] {
+      if {[dict exists $taken $inst]} continue
+      lassign [centre $inst] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no spare hold cell left"
+    }
+    set name hold_[incr hold_cells]
+    dict set taken $best $name
+    lappend used $best
+    $best setDoNotTouch 0
+    set net [$iterm getNet]
+    $iterm disconnect
+    set delayed [odb::dbNet_create $block rne_$name]
+    [$best findITerm A] disconnect
+    [$best findITerm A] connect $net
+    [$best findITerm Y] connect $delayed
+    $iterm connect $delayed
+    dict set eco_pins [get_full_name [sta_pin [$best findITerm A]]] [$best findITerm A]
+    puts "eco: $name on [$best getName] before [$iterm getName]"
   }
-  if {$setup_slack < 0} {
-    repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  }
-  if {$hold_slack < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  }
-  legalize
   global_route -end_incremental
   estimate_parasitics -global_routing
-  puts [format "eco: after repair, setup %.1f ps, hold %.1f ps, %d pins over their slew or capacitance limit" \
-    [eco_slack max] [eco_slack min] [eco_electrical]]
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
+  puts [format "eco: hold round %d, %d pins delayed, setup %.1f ps, hold %.1f ps" $round [dict size $short] \
+    [eco_slack max] [eco_slack min]]
+}
+set setup_slack [eco_slack max]
+set hold_slack [eco_slack min]
+if {$setup_slack < 0 || $hold_slack < 0 || [eco_electrical] > 0} {
+  error "eco: the change misses its timing after the hold repair"
 }
 
-# The change may add, remove, resize or move at most 200 cells, and stops short of it.
-set eco_budget 200
-set eco_stop 190
-lassign [eco_counts] added moved resized
-set changed [expr {[llength $added] + [llength $removed_ties] + [llength $resized] + [llength $moved]}]
-puts "eco: [llength $added] cells added, [llength $removed_ties] removed, [llength $resized] resized,\
-  [llength $moved] moved, $changed of $eco_budget"
-if {$changed > $eco_stop} {
-  error "eco: $changed cells changed, too close to the $eco_budget allowed"
-}
-
-# nets that the change touched: new, connected again, or on a cell that was resized or
-# moved by a repair
-proc changed_nets {} {
-  global block
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[changed_net $net]} {
-      lappend nets $net
-    }
+# The change may add, remove, resize or move no cell, fill included.
+set unchanged 0
+foreach inst [$block getInsts] {
+  if {[dict exists $base_insts [$inst getName]] && [dict get $base_insts [$inst getName]] eq [place_key $inst]} {
+    incr unchanged
   }
-  return $nets
+}
+if {$unchanged != [dict size $base_insts] || [llength [$block getInsts]] != [dict size $base_insts]} {
+  error "eco: [expr {[llength [$block getInsts]] - $unchanged}] cells differ from the base"
 }
 
 # Only the nets that the change touched are routed again. Every other net gets its wires
@@ -742,8 +715,10 @@ proc changed_nets {} {
 # guides sent the bank's 28 read data nets through full gcells, where the router left
 # hundreds of markers (r13).
 set touched [dict create]
-foreach net [changed_nets] {
-  dict set touched $net 1
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [changed_net $net]} {
+    dict set touched $net 1
+  }
 }
 set kept 0
 foreach net [$block getNets] {
@@ -763,13 +738,13 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched] nets changed, $kept wires of the base kept"
 
-# signal nets with a wire on M1 to M3 within a micron of a new cell, in bins of a micron
+# signal nets with a wire on M1 to M3 within a micron of the given cells, in bins of a micron
 proc nets_beside {cells} {
   global block decoder
   set bin 1000
   set near [dict create]
-  foreach name $cells {
-    set box [[$block findInst $name] getBBox]
+  foreach inst $cells {
+    set box [$inst getBBox]
     for {set x [expr {([$box xMin] - $bin) / $bin}]} {$x <= ([$box xMax] + $bin) / $bin} {incr x} {
       for {set y [expr {([$box yMin] - $bin) / $bin}]} {$y <= ([$box yMax] + $bin) / $bin} {incr y} {
         dict set near $x,$y 1
@@ -854,11 +829,12 @@ proc nets_ending_on_edges {} {
 }
 
 # Every wire that the change left alone is fixed for the router, the clock nets' always
-# and the others' unless they pass within a micron of a new cell, where they may have to
-# make room. The router never rips up a fixed wire, reports no marker between two fixed
-# shapes and writes back only the other nets. A routed tile read back shows it some 500
-# markers between its own wires (496 on the base of release 1.0, most of them end-of-line
-# keep-outs on M2 and M3), which it would otherwise rip up across the whole tile.
+# and the others' unless they pass within a micron of a spare that the change took, where
+# they may have to make room for its pins. The router never rips up a fixed wire, reports
+# no marker between two fixed shapes and writes back only the other nets. A routed tile
+# read back shows it some 500 markers between its own wires (496 on the base of release
+# 1.0, most of them end-of-line keep-outs on M2 and M3), which it would otherwise rip up
+# across the whole tile.
 set movable $touched
 set edge_ends 0
 foreach net [nets_ending_on_edges] {
@@ -869,7 +845,7 @@ foreach net [nets_ending_on_edges] {
   }
 }
 set beside 0
-foreach net [nets_beside $added] {
+foreach net [nets_beside $used] {
   if {![dict exists $movable $net] && [$net getSigType] ne "CLOCK"} {
     dict set movable $net 1
     incr beside
@@ -881,7 +857,7 @@ foreach net [$block getNets] {
   set_wire_type $net FIXED
   lappend fixed $net
 }
-puts "eco: [llength $fixed] wires fixed for the router, $beside kept movable beside the new cells,\
+puts "eco: [llength $fixed] wires fixed for the router, $beside kept movable beside the spares,\
   $edge_ends cleared for ending on a gcell edge in a pin"
 
 # The detailed router runs its own schedule of passes without those that rip up every net
@@ -929,28 +905,92 @@ puts "eco: $markers markers from the router"
 if {$markers > 0} {
   error "the changed layout has $markers markers"
 }
+check_placement
 
-# fill and supply connections as the route stage leaves them
+# nets whose wires differ from the base's, those that the change removed included, and
+# the clock nets among them
+set rerouted 0
+set clocks_rerouted 0
+dict for {name wire} $base_wires {
+  if {[$block findNet $name] eq "NULL"} {
+    incr rerouted
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set wire [expr {[$net getWire] eq "NULL" ? {} : [wire_ops $net]}]
+  set base [expr {[dict exists $base_wires $name] ? [dict get $base_wires $name] : {}}]
+  if {$wire ne $base} {
+    incr rerouted
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clocks_rerouted
+    }
+  }
+}
+if {$clocks_rerouted > 0} {
+  error "eco: the router changed $clocks_rerouted clock nets"
+}
+
+# a net's routed length, from its wire's paths (dbWire's getLength gives Tcl no number)
+proc wire_length {net} {
+  if {[$net getWire] eq "NULL"} {
+    return 0
+  }
+  set length 0
+  set last {}
+  foreach item [wire_ops $net] {
+    switch [lindex $item 0] {
+      path { set last {} }
+      point {
+        lassign [lrange $item 1 2] x y
+        if {$last ne ""} {
+          lassign $last last_x last_y
+          incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        }
+        set last [list $x $y]
+      }
+    }
+  }
+  return $length
+}
+
+# the longest connection from a spare that the change took to one of its loads
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set longest 0
+set longest_line ""
+foreach inst $used {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    lassign [$output getAvgXY] found x y
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} continue
+      lassign [$load getAvgXY] found load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance > $longest} {
+        set longest $distance
+        set length [wire_length [$output getNet]]
+        set longest_line [format "%.1f um from %s to %s, net %s of %.1f um" [expr {$distance / $dbu}] \
+          [$output getName] [$load getName] [[$output getNet] getName] [expr {$length / $dbu}]]
+      }
+    }
+  }
+}
+
+# the idle ties' nets back, each with the tie alone and no wire
+foreach tie $idle_ties {
+  lassign $tie output name
+  $output connect [odb::dbNet_create $block $name]
+}
+
+# database, DEF and netlist go out before extraction, which drops the router's patches
 set fillers {}
 foreach vt $vt_tags {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement $fillers
-check_placement
-global_connect
-
-# database, DEF and netlist go out before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fillers $build/6_final.v
-
-set report [open $build/reports/6_eco.txt w]
-foreach {kind names} [list added $added moved $moved resized $resized removed $removed_ties] {
-  puts $report "$kind [llength $names]: [lsort -dictionary $names]"
-}
-puts $report "scan chains: $eco_lengths flops, $base_lengths before"
-puts $report [format "paths through the new cells at global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-close $report
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -959,4 +999,29 @@ foreach corner $corners {
   read_spef -corner $corner $build/6_final.spef
 }
 report_timing_stage 6_final
-puts [format "eco: paths through the new cells, setup %.1f ps, hold %.1f ps" [eco_slack max] [eco_slack min]]
+
+# spares taken by kind, against those free in the base
+set used_count [dict create]
+foreach inst $used {
+  regexp {^spare_.+_([a-z]+[0-9]*)_[0-9]+$} [$inst getName] -> kind
+  dict incr used_count $kind
+}
+set lines {}
+dict for {kind free} $free_count {
+  lappend lines [format "spares %s: %d of %d" $kind [expr {[dict exists $used_count $kind] ? [dict get $used_count $kind] : 0}] $free]
+}
+lappend lines "spares taken: [llength $used], hold cells among them: $hold_cells"
+lappend lines "longest connection from a spare: $longest_line"
+lappend lines "nets rerouted: $rerouted, clock nets among them: $clocks_rerouted"
+lappend lines "cells added, removed, resized or moved: 0"
+lappend lines "scan chains: [lmap members $base_chains {llength $members}] flops, as in the base"
+foreach corner $corners {
+  lappend lines [format "paths of the change at %s: setup %.1f ps, hold %.1f ps" $corner \
+    [eco_slack max -scenes $corner] [eco_slack min -scenes $corner]]
+}
+set report [open $build/reports/6_eco.txt w]
+foreach line $lines {
+  puts "eco: $line"
+  puts $report $line
+}
+close $report
