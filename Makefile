@@ -209,10 +209,10 @@ own-checks-rne:
 	$(MAKE) -k own-checks TILE_SO=build/so_tile_rne_full TOP_SO=build/so_top_rne_full CHECKS=build/checks_rne \
 	  RTL_DESIGN=designs/bcu_top_rne.json TILE_DB=$(TILE_RNE)/6_final.odb TOP_DB=$(TOP_RNE)/6_final.odb
 
-.PHONY: own-checks four-state scan-shift-tile scan-shift-top flat-timing targets
+.PHONY: own-checks four-state scan-shift-tile scan-shift-top flat-timing targets flop-to-flop
 
 # each check runs on its own, so that one miss does not hide the others (make -k)
-own-checks: four-state scan-shift-tile scan-shift-top flat-timing targets
+own-checks: four-state scan-shift-tile scan-shift-top flat-timing targets flop-to-flop
 
 four-state:
 	python3 scripts/four_state.py --design $(RTL_DESIGN) --out $(CHECKS)/four_state
@@ -242,6 +242,11 @@ flat-timing:
 	  TOP_SPEF=$(TOP_SO)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SO)/parasitics/$$corner.spef \
 	  TOP_SDC=constraints/bcu_top_$$mode.sdc TOP_REPORT=$(TOP_SO)/report.json TILE_REPORT=$(TILE_SO)/report.json \
 	  OUT=$(CHECKS)/flat_timing sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || failed=1; done; done; exit $$failed
+
+# the top's worst path between edge-triggered registers at SS, which the sign-off's
+# reports leave behind the scan lockup latches
+flop-to-flop:
+	SO=$(TOP_SO) MODE=func CORNER=SS $(OPENROAD) scripts/flop_to_flop.tcl
 
 targets:
 	python3 scripts/targets.py --tile-placed-db $(TILE_PLACED_DB) --tile-db $(TILE_DB) \

@@ -17,10 +17,10 @@ bcu_tile,wire_length_um,195600
 bcu_tile_rne,bench_poly_cycles,589948
 bcu_tile_rne,bench_stream_end_ns,25302
 bcu_tile_rne,bench_stream_start_ns,19418
-bcu_tile_rne,cell_area_um2,6456.18
+bcu_tile_rne,cell_area_um2,6573.39
 bcu_tile_rne,core_area_um2,14498.4
 bcu_tile_rne,die_area_um2,15013
-bcu_tile_rne,eco_cells,156
+bcu_tile_rne,eco_cells,0
 bcu_tile_rne,excepted_endpoints,0
 bcu_tile_rne,exceptions,2
 bcu_tile_rne,hold_slack_ns,0.009749

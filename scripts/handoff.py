@@ -583,10 +583,10 @@ def main():
             if not cells:
                 raise HandoffError(f"{relative(layout)} has no spare cells")
             target = staging / level["name"] / "spare_cells.tsv"
-            with open(target, "w") as out:
-                out.write("instance\tmaster\tkind\tisland\tx_um\ty_um\torient\tstate\tclock_root\n")
+            with open(target, "w") as table:
+                table.write("instance\tmaster\tkind\tisland\tx_um\ty_um\torient\tstate\tclock_root\n")
                 for name, master, kind, island, x, y, orient, state, clock in cells:
-                    out.write(f"{name}\t{master}\t{kind}\t{island}\t{x:.3f}\t{y:.3f}\t{orient}\t{state}\t{clock}\n")
+                    table.write(f"{name}\t{master}\t{kind}\t{island}\t{x:.3f}\t{y:.3f}\t{orient}\t{state}\t{clock}\n")
             rows.append((f"{level['name']}/spare_cells.tsv", target.stat().st_size, file_hash(target),
                          f"scripts/spare_list.py from {relative(layout)}"))
 
