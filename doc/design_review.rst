@@ -449,3 +449,145 @@ hand-off folders, the README and the hand-off summaries.
        the worst path of every mode and corner, and the borrowing of a latch.
      - the hand-off summaries of release 1.1; ``doc/integration.rst``,
        Hand-off
+
+Release 1.1
+-----------
+
+Release 1.1 was read again as its user would read it for tapeout: the top's
+timing stage, its repeatability, its agreement with the sign-off, the top's
+scan order, and the files that the release run left in the checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The top's timing stage balances its clock leaves after routing and
+       adds delay stages in every pass (30, 16 and 17 in r18, and again in
+       r19) without settling.
+     - medium
+     - Measured on r19: a BUFx4 that takes a leaf's load adds 28 ps after
+       the band's leaf and 44 to 48 ps at a tile's clock pin, where the
+       stage counted 25 ps, and the target moved with the latest leaf, which
+       the stages themselves made later. The target is now the latest leaf
+       of the first balance and stays fixed, a leaf's first stage counts
+       7 ps more, the delay chain goes ahead of the leaf buffer's input, and
+       the tree's drivers are fixed from the second pass on.
+     - r20: the timing stage added 21 stages in its second pass and none
+       in its third and fourth; leaf arrivals at SS 605.7 to 659.5 ps
+       before and 648.4 to 690.2 ps after; routed insertion at SS 362.9 to
+       674.1 ps (``runs/r20_release12_base.rst``)
+   * - T2
+     - The top's timing stage does not repeat byte for byte (r18 against
+       r19, same input, 8 threads).
+     - low
+     - The first difference is in the second pass's detailed route, at its
+       fourth iteration (222,287 against 222,286 um of wire, 202,791
+       against 202,779 vias), from identical input; the scripts and the
+       extraction repeat. The detailed router at 8 threads is named in the
+       record as the cause. Routing single-threaded would take 1.3 to 2 CPU
+       hours a pass and was not tried; the stage stays unrepeatable at its
+       pinned thread count.
+     - ``runs/r20_release12_base.rst``; open
+   * - T3
+     - The extraction inside the timing stage read +10.0 ps of hold at FF
+       where a separate run extracting the written database read -2.3 ps,
+       and sign-off read +1.8.
+     - high
+     - The SDC picks the register that port delays count from
+       (``at_mean_arrival``) as it is read. The stage read its SDC on the
+       route stage's tree and kept that register after its own changes.
+       The last report of the timing and final stages now comes from a
+       session of its own (``flow/lib/routed_report.tcl``) that reads the
+       parasitics before the SDC, as the sign-off does; the repair stage
+       extracts before it reads the SDC, and the final report bounds
+       ``scan_en`` as the shift SDC does (without it the final report read
+       -139.6 ps at SS).
+     - r20: each top stage's last report against ``signoff run --only
+       slack`` on the same database, within 1 ps at SS and FF (hold at FF:
+       timing stage +5.3 against +5.9, repair +10.2 against +10.0, final
+       +9.1 against +10.0 ps; ``runs/r20_release12_base.rst``)
+   * - T4
+     - The top's scan chains are not ordered by clock leaf after the tree,
+       as the tile's are (worth up to 175 hold buffers by r16's count).
+     - low
+     - The top's tree stage orders its own chains (8 and 9) by clock leaf;
+       chains 0 to 7, which pass through the tiles and their lockup
+       latches, keep their order.
+     - r20: 2,446 hops between clock leaves before, 263 after; the top's
+       hold buffers on scan paths only fell from 135 (r19) to 22
+   * - T5
+     - The fix that names the timing stage's congestion report (``b14635c``)
+       had not run through a whole timing stage.
+     - low
+     - Run through the whole timing stage in the 1.2 build.
+     - r20: the whole timing stage ran with the report named; no
+       congestion was left to report, and the checkout's root kept no new
+       file
+
+Release 1.2 plan
+----------------
+
+The plan of release 1.2 (spare cells in the base of both levels, and the
+round-to-nearest revision as a metal-only change of that base) was read
+against the sign-off's frozen, structure and equivalence checks, the scan
+scripts and the release 1.1 ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare SDFHx1 with every input but the clock on a tie cell is
+       stitched like every other scan flop, which rewires only SI. With SE
+       held low it loads its tied D in shift, so its chain carries the tie
+       value from there on. Left out of the chains instead, it fails the
+       scan checks that count every scan flop.
+     - high
+     - Spare flops take SE from the scan enable, are stitched and ordered
+       by clock leaf with the other flops, and only D is tied.
+     - r20: tile chains of 607 or 608 flops with the 104 spare flops in
+       them; scan shift PASS on the sign-off netlists (tile 4,862 flops,
+       top 42,081) and the sign-off's structure check at both levels
+   * - S2
+     - The tile control's command registers run on the free-running clock,
+       and the change's configuration bit, whose decode reads them, is on
+       the gated clock. The nearest free spare flop can be a free-running
+       one. The equivalence check then fails on that register, and moving
+       its clock pin changes the frozen tree's sinks.
+     - high
+     - A spare flop's clock is part of its kind. The change islands'
+       flops are on the gated clock, beside lane 0's accumulate loop and
+       the tile control, and the ECO takes only a spare on the RTL's clock.
+     - r20: the revision's 32 flops are spare flops whose clock root is the
+       tile's clock gate (``spare_cells.tsv``); the frozen clock tree is
+       unchanged and equivalence with the patched RTL passes
+   * - S3
+     - The release 1.1 ECO builds NOR3, AND5 and BUFx4f cells. An island of
+       two-input gates and two buffer drives has none, so a metal-only ECO
+       either stops or adds a cell.
+     - medium
+     - The ECO's gate list is the mapping onto the kit's kinds that sizes
+       the islands.
+     - r20: the revision's frozen check counts 0 cells added, removed,
+       resized and moved, against a goal of 0
+   * - S4
+     - A regular grid of fixed islands ignores the soft channels in front
+       of each SRAM pin edge (about 8% of the tile's core). Islands and
+       their tie cells there crowd the pin access that limits the tile.
+     - medium
+     - No island lies in a macro halo or pin channel, and the CI floorplan
+       check fails on one that does.
+     - the floorplan check (``check_spares``, in ``make test``), seen to
+       fail on a copy of the tile with island read0 moved 4 um into bank 0's
+       pin channel; it passes on both levels of r20

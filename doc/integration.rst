@@ -69,6 +69,32 @@ across the strip's height (eight rows of via points, at y = 6 + 20k um). A
 coarser feed raises the top's share of the drop, whose limit is 1.5% of the
 supply (the tile's own 1.0% comes on top).
 
+Spare cells and the two revisions
+---------------------------------
+
+Both levels carry spare cells in their base layers from release 1.2 on: the
+tile 1,144 (104 scan flops, 992 gates and hold cells of the kit's 14 kinds,
+and 48 tie cells), the top 179 (14 scan flops, 154 gates and hold cells, 11
+tie cells). They are named ``spare_ISLAND_KIND_N``; every gate input and
+every flop's D sits on its island's tie cell, gate outputs are open, and the
+spare flops are scan flops in the chains, on the clock leaves of their
+neighbours. Each hand-off level's ``spare_cells.tsv`` (written by
+``scripts/spare_list.py`` from the level's routed DEF) lists every spare with
+its master, place, state (free or used) and, for a flop, the clock root that
+its leaf hangs from.
+
+The round-to-nearest revision is a metal-only change of the base: its tile
+takes 126 of those spares and adds, removes, resizes and moves no cell, fill
+included, and its top is the base top. From the sign-off's frozen check of
+``bcu_tile_rne`` (run r20), the two revisions share the base layers (every
+cell in the same place), V0, and V6 to V9, M7 to M9 and the pad layer; they
+differ in M1 to M6 and V1 to V5, on 232 nets. The two tops differ in no
+layer of their own, only in the tiles' metal. A later change can take the
+spares that remain free in either revision's list: the revision's tile
+leaves 970 of its 1,096 spare gates, hold cells and flops free, among them
+64 of the 96 flops on the gated clock (the change took 32) and all 8 on the
+free-running clock.
+
 Hand-off
 --------
 
@@ -117,6 +143,8 @@ IR drop                 ``ir/VDD.log``, ``ir/VSS.log``, node         sign-off ru
                         (``ir/NET.voltage.csv``,
                         ``ir/NET.current.csv``)
 summary                 ``summary.txt``                              hand-off target
+spare cells             ``spare_cells.tsv``                          hand-off target, from the
+                                                                     final stage's DEF
 ======================= ============================================ ==========================
 
 The stages and runs of each level:
@@ -132,6 +160,9 @@ Level            Final and view stages              Sign-off run               H
                  ``views-top-rne``
 ================ ================================== ========================== ==================
 
+Release 1.2 is built and signed off at all four levels in the working
+build r20 (``runs/r20_release12_base.rst``), whose hand-off folders name no
+run; its release run, which the table below will name, is still to be made.
 The databases and views of release 1.1 come from one run, r19: ``make
 release RUN=r19`` from a clean checkout of commit ``ef6cb5d`` with an empty
 build folder at 8 threads, which rebuilt every level and signed all four off

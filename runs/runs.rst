@@ -298,3 +298,13 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router and deck)
      - 6,437 / 6,456 / 2,607
      - `r19_release.rst`
+   * - r20
+     - all four
+     - release 1.2 base in the working build, 8 threads: spare cells at both levels (tile 1,144, top 179), the top's leaf balance settling (21, 0, 0 stages) and chains by leaf, the revision as a metal-only change on 126 spares (0 cells changed, 232 nets rerouted); SIGNOFF PASS at all four levels in full runs (not ``--release``); own scripts pass for both revisions; no release run yet
+     - tile +61.6, tile_rne +61.5; tops 0 (latch; flop to flop +30.6); flat 0, TNS 0
+     - 0
+     - tile +7.5, tile_rne +7.5, tops +10.0 (FF, sign-off); flat +8
+     - none (top: 23 extra iterations)
+     - 0 (router); deck: sign-off drc passes
+     - 6,573 / 6,573 / 2,634
+     - `r20_release12_base.rst`
