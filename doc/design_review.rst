@@ -493,7 +493,9 @@ scan order, and the files that the release run left in the checkout.
        record as the cause. Routing single-threaded would take 1.3 to 2 CPU
        hours a pass and was not tried; the stage stays unrepeatable at its
        pinned thread count.
-     - ``runs/r20_release12_base.rst``; open
+     - a second run of r20's timing stage from the same input first
+       differs at the same place (220,426 against 220,427 um, 205,523
+       against 205,527 vias; ``runs/r20_release12_base.rst``); open
    * - T3
      - The extraction inside the timing stage read +10.0 ps of hold at FF
        where a separate run extracting the written database read -2.3 ps,

@@ -163,13 +163,22 @@ The timing stage, run through whole with its congestion report named
 (``b14635c``), left no congestion to report and wrote no file into the
 checkout's root.
 
-The timing stage's repeatability was not tested again in this build. In
-r18 against r19 its first difference lay in the second pass's detailed
-route, at the router's fourth iteration (222,287 against 222,286 um of wire,
-202,791 against 202,779 vias) from identical input at 8 threads, with the
-scripts and the extraction repeating; the detailed router at 8 threads is
-the named cause, and the stage is not known to repeat at its pinned thread
-count.
+The timing stage was run a second time from the same ``5_route.odb`` at 8
+threads in a scratch folder, with the CI check of ``d820d0b`` beside it for
+its first 20 minutes. Its log equals r20's, timing and memory lines aside,
+up to the second pass's detailed route: both report the same marker counts
+(6,379, then 359) and 220,895 um after the 0th iteration, then 220,426
+against 220,427 um of wire and 205,523 against 205,527 vias after the 1st.
+That is where r18 and r19 first differed too (their second pass's detailed
+route, from identical input at 8 threads, with the scripts and extraction
+repeating). The detailed router at 8 threads, on a database that already
+holds the first pass's routes, is the named cause; the stage is not
+repeatable at its pinned thread count. Routing single-threaded (1.3 to 2
+CPU hours a pass) was not tried.
+The second run then added the same delay stages (21, 0, 0) and hold buffers
+(376, 114, 46) as r20's, and its last report reads the same to 0.1 ps
+(setup SS 0.0, FF +68.5; hold SS +31.3, FF +5.3 ps) and the same cell count
+and area, but its database differs from r20's.
 
 Cells by class
 --------------

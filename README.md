@@ -60,8 +60,8 @@ clock leaf balance settles (21 stages in one pass, none after); the flow's
 last report of each top stage agrees with the sign-off within 1 ps; the
 top's chains are ordered by clock leaf (hold buffers on scan paths only 135
 to 22); the congestion report of the timing stage is named. Open: the
-release run; the top's timing stage is not known to repeat byte for byte
-(below). `signoff/pending` is empty.
+release run; the top's timing stage does not repeat byte for byte at 8
+threads (below). `signoff/pending` is empty.
 
 RTL freeze: the base RTL is frozen at commit `a2160d7`; since then only
 assertions were added, which leave both levels' synthesized netlists
@@ -154,11 +154,11 @@ Known weaknesses:
   stages came out 75 ps later where 57 were counted, so the latest leaf
   moved from 659.5 to 690.2 ps (r20); no stage is added after the first
   balance.
-- The top's timing stage is not known to repeat byte for byte: in r19
-  against r18, from the same input at 8 threads, its second pass's detailed
-  route first differed at the router's fourth iteration (1 um of wire, 12
-  vias), the scripts and extraction repeating. Single-threaded routing was
-  not tried (1.3 to 2 CPU hours a pass), and r20 was not repeated.
+- The top's timing stage does not repeat byte for byte at its pinned 8
+  threads: r19 against r18, and a second run of r20's stage from the same
+  input, first differ in the second pass's detailed route (1 um of wire, 4
+  to 12 vias), with the scripts and extraction repeating. Single-threaded
+  routing was not tried (1.3 to 2 CPU hours a pass).
 - The tile's worst clock-pin slew at TT rose from 22.8 ps (r19) to 34.4 ps
   (r20), at the tile control's `bank_write_data` registers; the limit is
   60 ps and the cause was not analysed.
