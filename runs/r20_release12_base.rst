@@ -251,8 +251,16 @@ was seen to fail (-39.4 ps) on the base top's run with 100 ps of setup
 uncertainty added in a scratch SDC.
 
 The tile's worst clock-pin slew at TT is 34.4 ps (22.8 ps in r19), at the
-tile control's ``bank_write_data`` registers, within the limit of 60 ps; its
-cause was not analysed.
+tile control's ``bank_write_data`` registers, within the limit of 60 ps. A
+one-off OpenROAD query of this run's tile databases (clock tree stage and
+sign-off layout) with the sign-off's TT parasitics, against r19's, placed
+the cause in the clock tree stage: the leaf buffer of
+``clknet_2_0__leaf_clk_regs`` (BUFx12f, 19 sinks) stands at (29.4, 124.7) um,
+14.8 um from its sinks' centroid (3.9 um in r19, 12 sinks); its wire is 35 um
+(M2 12.9, M3 19.9, M4 2.3 um), the buffer's output slew 16.4 ps, and the
+farthest sink's wire delay 10.3 ps (4.2 ps in r19). No spare cell lies in the
+10 x 10 um window round the sinks, which is 42% full (69% in r19), so the
+islands did not push the buffer away; the tree builder chose the place.
 
 Stage times
 -----------

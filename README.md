@@ -161,7 +161,13 @@ Known weaknesses:
   routing was not tried (1.3 to 2 CPU hours a pass).
 - The tile's worst clock-pin slew at TT rose from 22.8 ps (r19) to 34.4 ps
   (r20), at the tile control's `bank_write_data` registers; the limit is
-  60 ps and the cause was not analysed.
+  60 ps. A one-off OpenROAD query of r20's databases and TT parasitics found
+  the cause in the clock tree stage: the leaf buffer of
+  `clknet_2_0__leaf_clk_regs` (BUFx12f, 19 sinks) stands 14.8 um from its
+  sinks' centroid (3.9 um in r19), so its farthest sink sees 10.3 ps of wire
+  delay on 35 um of mostly M2 and M3 wire, where the buffer's own output
+  slew is 16.4 ps. No spare cell lies in the 10 x 10 um window round the
+  sinks' centroid, which is 42% full; the tree builder chose the place.
 - The revision's 28 idle tie cells keep a net each with no load and no
   wire, since a cell on no net drops out of the netlist and the sign-off's
   frozen check would count it removed.
