@@ -156,8 +156,9 @@ final          SS     0.0              0.0              +31.3            +31.3
 final          FF     +68.5            +68.5            +9.1             +10.0
 ============== ====== ================ ================ ================ ================
 
-Every figure agrees to within 1 ps. The shift mode's setup (+714.8 ps at SS,
-+860.2 at FF in the sign-off) lies above the functional one in every case.
+Every figure agrees to within 1 ps. The shift mode's setup (+537.9 ps at SS,
++731.1 at FF in the sign-off's final run) lies above the functional one in
+every case.
 
 The timing stage, run through whole with its congestion report named
 (``b14635c``), left no congestion to report and wrote no file into the
@@ -207,7 +208,11 @@ spare cells in use.
 Worst slack by mode and corner
 ------------------------------
 
-Sign-off; SS and FF are estimates, since the SRAM has only a typical view:
+Sign-off; SS and FF are estimates, since the SRAM has only a typical view.
+The tops' shift rows first stood here as +714.8, +809.5 and +860.2 ps, which
+are not the figures of the sign-off runs' reports; they are corrected to
+``setup_slack_shift_*`` of ``build/so_top_full`` and ``build/so_top_rne_full``
+(the flat timing's shift figures, +538 and +731 ps, agree):
 
 ================ ====== ========== ========== ========== ========== ========== ==========
 Level            Mode   SS setup   SS hold    TT setup   TT hold    FF setup   FF hold
@@ -215,11 +220,11 @@ Level            Mode   SS setup   SS hold    TT setup   TT hold    FF setup   F
 ``bcu_tile``     func   +61.6 ps   +30.2 ps   +345.0 ps  +16.2 ps   +440.1 ps  +7.5 ps
 ``bcu_tile``     shift  +4.245 ns  +30.2 ps   +4.324 ns  +16.2 ps   +4.368 ns  +7.5 ps
 ``bcu_top``      func   0 (latch)  +31.3 ps   0 (latch)  +18.7 ps   +68.5 ps   +10.0 ps
-``bcu_top``      shift  +714.8 ps  +31.3 ps   +809.5 ps  +18.7 ps   +860.2 ps  +10.0 ps
+``bcu_top``      shift  +537.9 ps  +31.3 ps   +664.7 ps  +18.7 ps   +731.1 ps  +10.0 ps
 ``bcu_tile_rne`` func   +61.5 ps   +30.0 ps   +344.7 ps  +16.1 ps   +439.9 ps  +7.5 ps
 ``bcu_tile_rne`` shift  +4.246 ns  +30.0 ps   +4.324 ns  +16.1 ps   +4.368 ns  +7.5 ps
 ``bcu_top_rne``  func   0 (latch)  +31.3 ps   0 (latch)  +18.7 ps   +68.4 ps   +10.0 ps
-``bcu_top_rne``  shift  +714.8 ps  +31.3 ps   +809.5 ps  +18.7 ps   +860.2 ps  +10.0 ps
+``bcu_top_rne``  shift  +537.9 ps  +31.3 ps   +664.7 ps  +18.7 ps   +731.1 ps  +10.0 ps
 ================ ====== ========== ========== ========== ========== ========== ==========
 
 Own scripts
