@@ -495,7 +495,9 @@ scan order, and the files that the release run left in the checkout.
        pinned thread count.
      - a second run of r20's timing stage from the same input first
        differs at the same place (220,426 against 220,427 um, 205,523
-       against 205,527 vias; ``runs/r20_release12_base.rst``); open
+       against 205,527 vias; ``runs/r20_release12_base.rst``); the
+       release run r21's stage equals that second run in its log and DEF,
+       r20's differs from both (``runs/r21_release.rst``); open
    * - T3
      - The extraction inside the timing stage read +10.0 ps of hold at FF
        where a separate run extracting the written database read -2.3 ps,

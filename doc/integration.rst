@@ -86,7 +86,7 @@ its leaf hangs from.
 The round-to-nearest revision is a metal-only change of the base: its tile
 takes 126 of those spares and adds, removes, resizes and moves no cell, fill
 included, and its top is the base top. From the sign-off's frozen check of
-``bcu_tile_rne`` (run r20), the two revisions share the base layers (every
+``bcu_tile_rne`` (runs r20 and r21), the two revisions share the base layers (every
 cell in the same place), V0, and V6 to V9, M7 to M9 and the pad layer; they
 differ in M1 to M6 and V1 to V5, on 232 nets. The two tops differ in no
 layer of their own, only in the tiles' metal. A later change can take the
@@ -160,27 +160,32 @@ Level            Final and view stages              Sign-off run               H
                  ``views-top-rne``
 ================ ================================== ========================== ==================
 
-Release 1.2 is built and signed off at all four levels in the working
-build r20 (``runs/r20_release12_base.rst``), whose hand-off folders name no
-run; its release run, which the table below will name, is still to be made.
-The databases and views of release 1.1 come from one run, r19: ``make
-release RUN=r19`` from a clean checkout of commit ``ef6cb5d`` with an empty
+The databases and views of release 1.2 come from one run, r21: ``make
+release RUN=r21`` from a clean checkout of commit ``c2a9886`` with an empty
 build folder at 8 threads, which rebuilt every level and signed all four off
-with ``--release`` (record ``runs/r19_release.rst``):
+with ``--release`` (record ``runs/r21_release.rst``):
 
 ================ ======= ============================================ =========================
 Level            Run     Verdict                                      Commit
 ================ ======= ============================================ =========================
-``bcu_tile``     r19     SIGNOFF PASS, 29 checks, record compared     ``ef6cb5d``
-``bcu_top``      r19     SIGNOFF PASS, 30 checks, record compared     ``ef6cb5d``
-``bcu_tile_rne`` r19     SIGNOFF PASS, 30 checks, record compared     ``ef6cb5d``
-``bcu_top_rne``  r19     SIGNOFF PASS, 31 checks, record compared     ``ef6cb5d`` (database of
+``bcu_tile``     r21     SIGNOFF PASS, 28 checks, record compared     ``c2a9886``
+                         (lock compared in a run of its own)
+``bcu_top``      r21     SIGNOFF PASS, 30 checks, record compared     ``c2a9886``
+``bcu_tile_rne`` r21     SIGNOFF PASS, 29 checks, record compared     ``c2a9886``
+                         (lock compared in a run of its own)
+``bcu_top_rne``  r21     SIGNOFF PASS, 31 checks, record compared     ``c2a9886`` (database of
                                                                       ``bcu_top``, same run)
 ================ ======= ============================================ =========================
 
-Each hand-off folder's summaries and ``manifest.tsv`` name the run (r19) and
-the commit that gathered them (``ef6cb5d``, clean tree); the summaries are
-also in ``runs/r19_handoff_summaries.txt``. The flow of release 1.1 repairs
+Each hand-off folder's summaries and ``manifest.tsv`` name the run (r21) and
+the commit that gathered them (``c2a9886``, clean tree); the summaries are
+also in ``runs/r21_handoff_summaries.txt``. The tile files of r21 equal those
+of the working build r20 byte for byte; the top's differ in wiring only.
+
+Release 1.1 came from run r19, a clean checkout of commit ``ef6cb5d``:
+SIGNOFF PASS at all four levels with ``--release`` (29, 30, 30 and 31
+checks; record ``runs/r19_release.rst``, summaries
+``runs/r19_handoff_summaries.txt``). The flow of release 1.1 repairs
 hold at its cause and has two stages more than 1.0's: the tile's hold repair
 on extracted wires (``hold-tile``) and the top's repair after its timing
 stage (``repair-top``); ``final-tile`` and ``final-top`` read their

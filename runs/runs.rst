@@ -308,3 +308,13 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router); deck: sign-off drc passes
      - 6,573 / 6,573 / 2,634
      - `r20_release12_base.rst`
+   * - r21
+     - all four
+     - release 1.2: ``make release RUN=r21`` from a clean checkout of ``c2a9886``, empty build folder, 8 threads, 4 h 1 min; every tile file equal to r20's, the top's timing stage equal to the repeat of r20's (log and DEF) and so different from r20 in wiring only; SIGNOFF PASS with ``--release`` at all four levels (28, 30, 29, 31 checks, record compared; the tiles' lock compared in runs of their own); own scripts pass for both revisions; hand-off gathered (run r21, clean tree)
+     - tile +61.6, tile_rne +61.5; tops 0 (latch; flop to flop +30.6); flat 0, TNS 0
+     - 0
+     - tile +7.5, tile_rne +7.5, tops +10.0 (FF, sign-off); flat +8
+     - none (top: 23 extra iterations)
+     - 0 (router); deck: sign-off drc passes
+     - 6,573 / 6,573 / 2,634
+     - `r21_release.rst`

@@ -1,4 +1,4 @@
-# Bomu-BCU, release 1.2 (built and signed off in r20; release run to come)
+# Bomu-BCU, release 1.2 (release run r21, commit c2a9886)
 
 Bomu-BCU is the ModDown and basis-conversion unit of a BFV accelerator. It
 converts the residues of each coefficient from a source base of up to eight
@@ -15,14 +15,16 @@ them: no cell added, removed, resized or moved, fill included.
 
 ![routed strip](doc/images/bcu_top_route.png)
 
-The routed strip (913.8 x 152.0 um, drawn by `flow/lib/gds.py` in r20):
+The routed strip (913.8 x 152.0 um, drawn by `flow/lib/gds.py` in the
+release run r21; the drawing equals r20's byte for byte):
 eight tiles between the north and south bands that hold the bus slices and
 the broadcast stages, and the west block with the register port and the
-sequencer. The routed tiles of the same run are in
+sequencer. The routed tiles of r21 (equal to r20's drawings) are in
 [doc/images/bcu_tile_route.png](doc/images/bcu_tile_route.png) and
 [doc/images/bcu_tile_rne_route.png](doc/images/bcu_tile_rne_route.png); the
-placed tile with its spare islands in yellow (16 change islands by bank 0
-and the tile control, 32 grid islands) in
+placed tile of r20 with its spare islands in yellow (16 change islands by
+bank 0 and the tile control, 32 grid islands; r21's placement is the same
+database) in
 [doc/images/bcu_tile_place_spares.png](doc/images/bcu_tile_place_spares.png).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
@@ -32,24 +34,27 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.2 is built and signed off, but not yet released: run r20 (record
-`runs/r20_release12_base.rst`) built every level in the working build folder
-at 8 threads with the flow of commits `6fff872` (tile), `da7df41` (top) and
-`e3aa4ec` (the revision's ECO), and gave SIGNOFF PASS at all four levels in
-full sign-off runs (not `--release`); every own script passes for both
-revisions. The release run (`make release` from a clean checkout with an
-empty build folder, about 4 h 40 min) has not been made, so the hand-off
-folders of 1.2 do not yet name a release run. Until it is made, release 1.1
-stays the released one: it is built from commit `ef6cb5d` (run r19, record
-`runs/r19_release.rst`), release 1.0 from `5f5fae1` (run r15).
+Release 1.2 is released: one `make release RUN=r21` from a clean clone of
+commit `c2a9886` with an empty build folder, at 8 threads (record
+`runs/r21_release.rst`), rebuilt every level and gave SIGNOFF PASS at all
+four levels with `--release`; every own script passes for both revisions,
+and both hand-off folders name run r21 and commit `c2a9886` (clean tree).
+Release 1.1 is built from commit `ef6cb5d` (run r19, record
+`runs/r19_release.rst`) and release 1.0 from `5f5fae1` (run r15).
 
-| Level | Verdict, r20 (`signoff run`, full) | Release 1.1, r19 (`--release`) |
+| Level | Verdict, r21 (`signoff run --release`) | Release 1.1, r19 (`--release`) |
 |---|---|---|
-| `bcu_tile` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `bcu_tile` | SIGNOFF PASS, 28 checks (lock compared apart, see below) | SIGNOFF PASS, 29 checks |
 | `bcu_top` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| `bcu_tile_rne` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| `bcu_tile_rne` | SIGNOFF PASS, 29 checks (lock compared apart) | SIGNOFF PASS, 30 checks |
 | `bcu_top_rne` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
-| own scripts, both revisions | four-state reset, scan shift (tile 4,862 flops, top 42,081, spare flops included, in both revisions), flat timing, flop to flop and targets pass | pass |
+| own scripts, both revisions | four-state reset, scan shift (tile 4,862 flops, top 42,081, spare flops included), flat timing, flop to flop and targets pass | pass |
+
+The release clone stood in the build cache, beside no locked copy, so the
+two tile runs, which ran first, found no lock to compare; the locked copy
+was linked beside the clone before the tops' runs, which compared it.
+The tiles' lock then passed in runs of its own, and the two tile runs made
+again whole at the release bars with the lock present gave SIGNOFF PASS with 29 and 30 checks, as in 1.1.
 
 Closed in 1.2: spare cells in the base of both levels (placed before global
 placement, inputs tied, flops in the scan chains on their neighbours'
@@ -60,8 +65,7 @@ clock leaf balance settles (21 stages in one pass, none after); the flow's
 last report of each top stage agrees with the sign-off within 1 ps; the
 top's chains are ordered by clock leaf (hold buffers on scan paths only 135
 to 22); the congestion report of the timing stage is named. Open: the
-release run; the top's timing stage does not repeat byte for byte at 8
-threads (below). `signoff/pending` is empty.
+top's timing stage does not repeat byte for byte at 8 threads (below). `signoff/pending` is empty.
 
 RTL freeze: the base RTL is frozen at commit `a2160d7`; since then only
 assertions were added, which leave both levels' synthesized netlists
@@ -69,11 +73,12 @@ byte-identical. The revision's RTL is the frozen RTL with the patch in
 `eco/`. Coverage is 100% of lines and branches at both levels in both
 revisions.
 
-Figures below come from r20 and its sign-off reports and own scripts (the
-commits named above; the documents of this commit describe them), 1.1's from
-r19.
+Figures below come from the release run r21 (commit `c2a9886`) and its
+sign-off reports and own scripts; where r21 equals r20 byte for byte (every
+tile file, the top's cells by class) the spare and ECO figures come from
+r20's record. 1.1's come from r19.
 
-| Target | Specification | base: `bcu_tile` / `bcu_top` (r20) | round-to-nearest: `bcu_tile_rne` / `bcu_top_rne` (r20) |
+| Target | Specification | base: `bcu_tile` / `bcu_top` (r21) | round-to-nearest: `bcu_tile_rne` / `bcu_top_rne` (r21) |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.000 ns | tile setup +61.6 ps; top met in every mode and corner (worst a lockup latch that borrows, 0 ps at SS and TT; flop to flop +30.6 ps at SS); flat 0 ps (latch), TNS 0, in every mode at SS and FF | tile +61.5 ps; top as the base (latch 0 ps); flat 0 ps (latch), TNS 0 |
 | hold, 8 ps uncertainty, SS and FF | no negative slack | tile +7.5 ps (FF), +30.2 ps (SS); top +10.0 ps (FF), +31.3 ps (SS); flat +8 ps (func FF), +10 ps (shift FF) | tile +7.5 ps (FF), +30.0 ps (SS); top +10.0 ps (FF), +31.3 ps (SS); flat +6 ps (func FF), +10 ps (shift FF) |
@@ -85,16 +90,16 @@ r19.
 | routing layers | tile M6, top M7 | within them (sign-off routing check) | within them |
 | SLVT share | at most 28% of cells | tile 0.06%, top 2.2%, unit 0.15% | as the base |
 | static IR drop, 1.5 mW per SRAM | 2.5% per rail | tile 0.50%, top 1.02% (VDD); summed 1.52% VDD, 1.46% VSS | tile 0.51%, top 1.02%; summed 1.53% VDD, 1.47% VSS |
-| port skew / clock-pin slew | 50 ps / 60 ps at TT | tile 11.8 ps / 34.4 ps; top 13.1 ps / 39.1 ps | tile 11.8 ps / 34.4 ps; top as the base |
+| port skew / clock-pin slew | 50 ps / 60 ps at TT | tile 11.8 ps / 34.4 ps; top 13.1 ps / 39.5 ps | tile 11.8 ps / 34.4 ps; top as the base |
 | latency, final accumulate to `ntt_data` | at most 13 cycles | 10, asserted in the RTL on every residue | unchanged (bench) |
 | throughput, 2^16 coefficients, k = 4, n_t = 24 | at most 600,000 cycles | 589,948 | 589,948 with ROUND set (bench) |
 | late change | metal only (release 1.2) | -- | 126 spare cells taken, 0 cells added, removed, resized or moved, fill included; 232 nets rerouted (goal 1,000), no clock net; M1 to M6 and V1 to V5 differ, every other layer is the base's; top unchanged |
 | cell area (locked goal) | tile 6,700 um2, top 2,850 um2 | tile 6,573.4 um2 (spares 132.2), top 2,634.4 um2 (spares 21.0) | as the base |
-| DRC | no class beyond a stock block's | tile 10,631 and top 113,971 markers; the sign-off's drc check passes | tile 10,642 and top 114,130; passes |
+| DRC | no class beyond a stock block's | tile 10,631 and top 113,977 markers; the sign-off's drc check passes | tile 10,642 and top 114,136; passes |
 
-What changed from release 1.1 (r19) to release 1.2 (r20):
+What changed from release 1.1 (r19) to release 1.2 (r21, both release runs):
 
-| Figure | 1.1 (r19) | 1.2 (r20) |
+| Figure | 1.1 (r19) | 1.2 (r21) |
 |---|---|---|
 | spare cells, tile / top | -- | 1,144 (104 scan flops, 48 ties) / 179 (14 scan flops, 11 ties) |
 | cells, tile / top | 47,206 / 17,394 | 48,378 / 17,546 |
@@ -108,7 +113,8 @@ What changed from release 1.1 (r19) to release 1.2 (r20):
 | revision's tile: nets rerouted | 353 | 232 |
 | top global route | 43 extra iterations, no overflow | 23, no overflow |
 | top leaf balance, delay stages by pass | 30, 16, 17 | 21, 0, 0 |
-| stage times at 8 threads, tile route / hold stage / top route / timing / repair | 19 / 26 / 26 / 74 / 25 min (release run) | 22 / 31 / 26 / 77 / 32 min (working build, other runs beside) |
+| stage times at 8 threads, tile route / hold stage / top route / timing / repair | 19 / 26 / 26 / 74 / 25 min | 21 / 27 / 20 / 65 / 23 min |
+| release run, clean checkout to hand-off | 4 h 40 min | 4 h 1 min |
 
 Known weaknesses:
 
@@ -152,15 +158,18 @@ Known weaknesses:
 - The top's timing stage still routes every net again before it balances
   the clock. Its balance overshoots: the two leaves that took two delay
   stages came out 75 ps later where 57 were counted, so the latest leaf
-  moved from 659.5 to 690.2 ps (r20); no stage is added after the first
+  moved from 659.5 to 690.2 ps (r20 and r21); no stage is added after the first
   balance.
 - The top's timing stage does not repeat byte for byte at its pinned 8
   threads: r19 against r18, and a second run of r20's stage from the same
   input, first differ in the second pass's detailed route (1 um of wire, 4
-  to 12 vias), with the scripts and extraction repeating. Single-threaded
-  routing was not tried (1.3 to 2 CPU hours a pass).
+  to 12 vias), with the scripts and extraction repeating. The release run
+  r21's stage equals that second run in its log and its DEF, and r20's
+  differs from both, so the final top of r21 has r20's cells and slack but
+  not its wires (1.5 um and 10 vias more). Single-threaded routing was not
+  tried (1.3 to 2 CPU hours a pass).
 - The tile's worst clock-pin slew at TT rose from 22.8 ps (r19) to 34.4 ps
-  (r20), at the tile control's `bank_write_data` registers; the limit is
+  (r20 and r21, whose tiles are the same files), at the tile control's `bank_write_data` registers; the limit is
   60 ps. A one-off OpenROAD query of r20's databases and TT parasitics found
   the cause in the clock tree stage: the leaf buffer of
   `clknet_2_0__leaf_clk_regs` (BUFx12f, 19 sinks) stands 14.8 um from its
@@ -171,8 +180,6 @@ Known weaknesses:
 - The revision's 28 idle tie cells keep a net each with no load and no
   wire, since a cell on no net drops out of the netlist and the sign-off's
   frozen check would count it removed.
-- Release 1.2 has no release run yet: its figures come from a working build
-  made in several `make` calls (r20), not from one clean checkout.
 
 ## Tools
 
