@@ -1,6 +1,14 @@
-include = "signoff/bcu_top.common.toml"
+include = ["signoff/bcu_top.limits.toml", "signoff/bcu_top.common.toml"]
 design = "designs/bcu_top_rne.json"
 patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bcu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bcu_top_shift.sdc"]
 
 [vars]
 tile_views = "build/bcu_tile_rne"

@@ -9,7 +9,7 @@ source $repo/flow/lib/scan.tcl
 source $repo/flow/lib/taps.tcl
 source $repo/flow/lib/spares.tcl
 set ::clock_tree_built 1
-set base_db [expr {[info exists ::env(BASE_DB)] ? $::env(BASE_DB) : "$repo/build/$design/6_final.odb"}]
+set base_db [expr {[info exists ::env(BASE_DB)] ? $::env(BASE_DB) : "$repo/build/$level/6_final.odb"}]
 open_stage $base_db
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

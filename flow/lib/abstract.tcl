@@ -3,7 +3,7 @@ read_db $build/$::env(SOURCE).odb
 source $platform/setRC.tcl
 
 # the port driver would count into every arc of the view, so the view's SDC goes without it
-set sdc [open $repo/constraints/${design}_func.sdc]
+set sdc [open $repo/constraints/${level}_func.sdc]
 set text [regsub -all -line {^set_driving_cell .*$} [read $sdc] {}]
 close $sdc
 set view_sdc [open $build/view.sdc w]

@@ -1,9 +1,13 @@
 source [file join [file dirname [info script]] kit.tcl]
 
 set design $::env(DESIGN)
-set build [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$repo/build/$design"}]
+set build_level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+set build [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$repo/build/$build_level"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/3_place.odb"}]
 source $repo/flow/$design/setup.tcl
+if {$build_level ne $design} {
+  source $repo/flow/$build_level/setup.tcl
+}
 read_db $database
 set block [ord::get_db_block]
 set failures 0

@@ -10,6 +10,7 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # the level's own tree
 source $repo/flow/$design/clock.tcl
+level_step tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_timing_stage 4_1_tree
@@ -23,6 +24,7 @@ estimate_parasitics -placement
 # level's margin
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -repair_tns 100
+level_step cts
 detailed_placement
 check_placement
 estimate_parasitics -placement

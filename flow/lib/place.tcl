@@ -37,6 +37,7 @@ repair_timing -setup -repair_tns 100
 limit_slvt $slvt_limit
 set_dont_use [get_lib_cells */*_SL]
 repair_timing -setup -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+level_step place
 
 # slews that timing repair left behind
 repair_design

@@ -34,6 +34,7 @@ if {![info exists route_repair_global] || $route_repair_global} {
   # setup, then slew once more, since setup repair can move a load tree behind one buffer
   # (360 um of wire and 0.68 ns of slew on one net of the top)
   repair_timing -setup -repair_tns 100
+  level_step route
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
   global_route -start_incremental
   detailed_placement

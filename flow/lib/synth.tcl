@@ -2,8 +2,16 @@ yosys -import
 source [file join [file dirname [info script]] kit.tcl]
 
 set design $::env(DESIGN)
-set out [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$repo/build/$design"}]
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+set out [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$repo/build/$level"}]
 file mkdir $out/reports
+
+# the delay target is the level's clk period
+set sdc [open $repo/constraints/${level}_func.sdc]
+if {![regexp -line {^create_clock -name clk -period (\d+) } [read $sdc] -> clock_period]} {
+  error "constraints/${level}_func.sdc has no clk period"
+}
+close $sdc
 
 # libraries at the slow corner
 set libs [corner_libs SS]
@@ -65,7 +73,7 @@ puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.9"
 close $constraints
 setundef -zero
-abc -script $repo/flow/lib/abc.script -D 1000 -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
+abc -script $repo/flow/lib/abc.script -D $clock_period -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 

@@ -229,30 +229,34 @@ set_global_routing_layer_adjustment M2-$top_routing_layer $route_layer_adjustmen
 # so the leaves are balanced only from pass 2, on this pass's wires.
 extract 5_3_routed_1
 report_timing_stage 5_3_routed_1
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "eco: wires of $cleared nets cleared"
-# The channels between the tiles keep a fifth of their M3 and M5 tracks, so that the nets
-# crossing the strip climb to M7, over the tiles, rather than run 140 um on the thin
-# vertical layers (net3339 took 151 um of M5 and had 510 ps of slew, r09).
-if {[info exists channel]} {
-  for {set tile 0} {$tile < 7} {incr tile} {
-    set x [expr {$tile_origin_x + $tile * ($tile_width + $channel) + $tile_width}]
-    foreach layer {M3 M5} {
-      set_global_routing_region_adjustment [list $x $tile_origin_y [expr {$x + $channel}] \
-        [expr {$tile_origin_y + $tile_height}]] -layer $layer -adjustment 0.8
+# A level whose tree already allows for the blocks' insertion delay keeps the route
+# stage's wires (eco_route_again 0).
+if {![info exists eco_route_again] || $eco_route_again} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
+  puts "eco: wires of $cleared nets cleared"
+  # The channels between the tiles keep a fifth of their M3 and M5 tracks, so that the nets
+  # crossing the strip climb to M7, over the tiles, rather than run 140 um on the thin
+  # vertical layers (net3339 took 151 um of M5 and had 510 ps of slew, r09).
+  if {[info exists channel]} {
+    for {set tile 0} {$tile < 7} {incr tile} {
+      set x [expr {$tile_origin_x + $tile * ($tile_width + $channel) + $tile_width}]
+      foreach layer {M3 M5} {
+        set_global_routing_region_adjustment [list $x $tile_origin_y [expr {$x + $channel}] \
+          [expr {$tile_origin_y + $tile_height}]] -layer $layer -adjustment 0.8
+      }
+    }
+  }
+  global_route -congestion_iterations 100 -resistance_aware -critical_nets_percentage $eco_critical_nets \
+    -congestion_report_file $build/reports/5_3_congestion.rpt
+  detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
-global_route -congestion_iterations 100 -resistance_aware -critical_nets_percentage $eco_critical_nets \
-  -congestion_report_file $build/reports/5_3_congestion.rpt
-detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Later passes repair slew, setup and hold on the extracted wires, and the router, still
 # in this session, routes again only the nets that changed.
@@ -277,6 +281,7 @@ for {set pass 2} {$pass <= $eco_passes} {incr pass} {
   upsize_slew_drivers $pass
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 15 -repair_tns 100
+  level_step timing
   repair_hold -hold_margin 10 -max_buffer_percent 5
   detailed_placement
   # Named here: without a name, the incremental route wrote its congestion report into

@@ -10,7 +10,7 @@ read_spef $build/${design}_$corners.spef
 
 # The port driver would count into every arc of the view, so its SDC goes without it.
 # The view keeps the scan arcs for the shift mode of the level above.
-set sdc [open $repo/constraints/${design}_func.sdc]
+set sdc [open $repo/constraints/${level}_func.sdc]
 set text [regsub -all -line {^set_driving_cell .*$} [read $sdc] {}]
 close $sdc
 set view_sdc [open $build/views_func.sdc w]

@@ -1,0 +1,1 @@
+limit_slvt $slvt_limit
