@@ -318,3 +318,13 @@ fast corner. Area is standard-cell area without the macros.
      - 0 (router); deck: sign-off drc passes
      - 6,573 / 6,573 / 2,634
      - `r21_release.rst`
+   * - r22
+     - tile, top, flat
+     - release 1.2 (r21's routed and extracted levels) timed at 0.909 ns, timing only (``scripts/grade_measure.tcl``), SS and FF, func and shift; synthesis at 0.909 ns gives the base's netlists
+     - tile -29.4 (1 endpoint, TNS -29.4); top -69.8 (446 endpoints, ``ntt_ready`` trunk -66.0 on 432, TNS -9,070.9); flat -68.4 (566, TNS -10,911.0)
+     - see WNS
+     - tile +7.1, top +9.6, flat +8.4 (FF)
+     - --
+     - --
+     - as r21
+     - `r22_grade_measurement.rst`
