@@ -102,14 +102,17 @@ Latency. With ``ntt_ready`` high and the output bus otherwise empty, a
 residue is on ``ntt_data`` with ``ntt_valid`` at most 13 cycles after the
 cycle in which the final accumulate of its coefficient and target is
 registered. Every tile produces the same slot of the same target in the same
-cycle, so the eight residues of a beat are complete together.
+cycle, so the eight residues of a beat are complete together. At the ports,
+with neither bus stalling, the first output beat of a one-block operation
+comes at most 37 + S cycles after its last input beat, with S as defined
+under Throughput.
 
 Throughput
 ----------
 
-With S = ceil((k + 1) / 2), the steady-state block period, from the first
-output beat of one block to that of the next with neither bus stalling, is
-the largest of
+With S = ceil((k + 1) / 2), the block period, from the first output beat of
+one block to that of the next, for every pair of consecutive blocks of an
+operation, with neither bus stalling, is the largest of
 
 ========== ====================== ==========================================
 Bound      Cycles a block         Largest
@@ -142,7 +145,7 @@ The port is four-phase. The requester raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` and holds all four until ``reg_ack`` rises. It
 then lowers ``reg_req``, and must not raise it again until ``reg_ack`` has
 fallen. ``reg_rdata`` and ``reg_err`` are valid while ``reg_ack`` is high,
-and both are 0 while it is low.
+and both are 0 while it is low. A write returns ``reg_rdata`` 0.
 ``reg_ack`` falls only after ``reg_req`` is low and the core's side of the
 crossing has returned to idle, so a new request can never be answered with an
 earlier request's response. Accesses are executed one at a time, in order.
@@ -230,7 +233,9 @@ Clocks
 
 ``clk`` and ``reg_clk`` are asynchronous to each other. In functional mode
 ``clk`` runs at up to 1.0 GHz and ``reg_clk`` at up to 200 MHz. In scan shift
-both run at 100 MHz with ``scan_en`` high.
+both run at 100 MHz with ``scan_en`` high. Either clock may stop while both
+resets are high, and the unit goes on from where it stopped when the clock
+returns.
 
 Resets
 ------
@@ -244,8 +249,8 @@ Reset         Minimum low time                        Clears
 ``rst_n``     32 ``clk`` cycles and 8 ``reg_clk``     every register of the core, both bus
               cycles, whichever is longer             paths, the operation in progress, and
                                                       OPERATION, BLOCKS, STATUS and ERROR
-``reg_rst_n`` 4 ``reg_clk`` cycles                    the register port's own state and any
-                                                      access in progress on it
+``reg_rst_n`` 4 ``reg_clk`` cycles and 8 ``clk``      the register port's own state and any
+              cycles, whichever is longer             access in progress on it
 ============= ======================================= ==========================================
 
 The constant banks keep their contents through both resets.
@@ -263,26 +268,30 @@ The register port is not reset by ``rst_n``. For an access in progress when
 - if its response had already crossed to the ``reg_clk`` side, or crosses
   within the three ``reg_clk`` edges in which the port learns of the reset,
   it is acknowledged normally;
-- otherwise it is answered with ``reg_err`` high and ``reg_rdata`` 0 after the
-  core has left reset. A write answered so may have been carried out before
-  the reset; a register so written is cleared by the reset, and a bank word may
-  hold the new or the old value.
+- otherwise it is answered with ``reg_err`` high and ``reg_rdata`` 0 once the
+  port has seen the reset end. A write answered so may have been carried out
+  before the reset; a register so written is cleared by the reset, and a bank
+  word may hold the new or the old value.
 
 A request raised while the core is in reset waits and is answered with
-``reg_err`` after the core has left reset. The port learns that ``rst_n`` has
-risen through the same synchronizer, so a request raised up to three
-``reg_clk`` edges after that rise can still be answered this way. No access is ever carried out
-twice, and every request receives exactly one acknowledge. ``ERROR`` is not
-set by these answers, since the core reset clears it.
+``reg_err`` once the port has seen the reset end. The port learns that
+``rst_n`` has risen through the same synchronizer, so a request raised up to
+three ``reg_clk`` edges after that rise can still be answered this way. No
+access is ever carried out twice, and every request receives exactly one
+acknowledge. ``ERROR`` is not set by these answers, since the core reset
+clears it.
 
 Register port reset alone. While ``reg_rst_n`` is low, ``reg_ack``,
 ``reg_err`` and ``reg_rdata`` are 0 and no request is taken. An access in
 progress is abandoned: it may or may not have been carried out, and it is not
 acknowledged. After ``reg_rst_n`` rises the port takes a new request once
-the core has dropped its response to the abandoned one. The core, the buses
-and an operation in progress are not disturbed.
+the core has dropped its response to the abandoned one. A request raised
+while ``reg_rst_n`` is low and still high when it rises is taken as a new
+request. The core, the buses and an operation in progress are not disturbed.
 
 Both resets together behave as the core reset with no access in progress.
+A request raised up to three ``reg_clk`` edges after the later of the two
+rises is answered either with ``reg_err`` and no effect, or normally.
 
 Round-to-nearest revision
 -------------------------
